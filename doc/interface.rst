@@ -323,7 +323,7 @@ port                   dir  width  use
 ``cfg_wdata``          in   32     staging write data
 ``cfg_ack``            out  1      one cycle when an operation is done
 ``cfg_busy``           out  1      a sweep is running
-``cfg_rdata``          out  32    staging word read data, valid with ``cfg_ack``
+``cfg_rdata``          out  32     staging word read data, valid with ``cfg_ack``
 ``scan_en``            in   1      scan shift enable
 ``scan_in``            in   4      scan chain inputs
 ``scan_out``           out  4      scan chain outputs

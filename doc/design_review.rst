@@ -1,0 +1,157 @@
+Nausori-LPM design review
+=========================
+
+The plan was reviewed before any design work, against the requirements
+alone. Every fault below was shown with a concrete case, worked step by step
+or by arithmetic, and the plan was fixed as stated before the RTL was
+written. Each row names the test or run that covers it. A later change to
+the architecture is reviewed the same way and adds its rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - The two candidates of a probe often return on different cycles (22%
+       to 31% of probes in a first queueing estimate, 31% in ``make model``
+       at one key every two cycles), and two or more probes of one lane
+       group often complete in the same cycle (35% to 43% of cycles in the
+       estimate, 44% in ``make model``). With no field to hold the first response and one step
+       unit per group, responses were lost.
+     - serious
+     - Each context keeps a tally of its current probe, written from any of
+       the 16 response registers. A ready picker per group feeds the step
+       unit, and a bypass keeps the uncontended loop at seven cycles. A new
+       key's first hash goes through the same picker.
+     - ``make model`` (split returns, same-cycle completions, context
+       count). ``+test=workload`` checks every result. ``+test=latency``
+       checks the seven-cycle loop through the 55-cycle bound.
+   * - R2
+     - A register-port reset during a ``CLEAR`` (256 cycles) lets the
+       register side raise a new request while the core is still busy. The
+       old command's acknowledge is taken as the new one's, so a write is
+       reported done and never made. Staging registers cleared or rewritten
+       by the reset can also be written torn.
+     - serious
+     - The data registers on both sides of the crossing have no reset. The
+       core returns a synchronized busy level, and after its reset the
+       register side starts nothing until the core is idle and the
+       acknowledge is low.
+     - ``+test=reset_reg`` pulses ``reg_rst_n`` during a ``CLEAR`` and
+       during an ``ENTRY_WRITE``, then writes and reads back one entry and
+       makes an access in the first cycle after the reset.
+   * - R3
+     - ``rst_n`` falls just before a clock edge with ``key_valid`` and
+       ``key_ready`` high. A registered ``key_ready`` with a synchronous
+       reset stays high to that edge, and the sender sees a transfer that
+       the core in reset drops.
+     - serious
+     - ``key_ready``, ``res_valid`` and ``reg_ack`` are ANDed with their
+       domain's reset synchronizer output, which asserts asynchronously.
+     - ``+test=reset_core`` and ``+test=reset_reg`` assert each reset alone
+       in mid-traffic at several phases, check that no handshake completes
+       during it, and make an access in the first cycle after it.
+   * - R4
+     - At ``QUEUE_DEPTH`` 2, four lanes aim at one empty bank in one cycle.
+       Each lane sees room, all four issue, the bank takes three and a
+       probe is lost, so its context never finishes. Counting room as
+       issued less popped blocks a lane too often at depth 2 to hold the
+       throughput.
+     - serious
+     - Lanes are taken in a rotating order each cycle. A lane is granted
+       only if both of its banks still have room after the earlier grants
+       of that cycle, counted for the probe's arrival cycle with the depth
+       and bypass, less the known pops.
+     - ``make model`` at every depth from 2 to 8, with its overflow check.
+       ``+test=bank_conflict`` sends four lookups to one bank together.
+   * - R5
+     - A tile has about 590 pins near one corner. The channels around the
+       northwest tile had to carry two tiles' worth, 1,280 nets over 1,540
+       tracks (83%), against the 60% limit. The east tile's strip below the
+       notch was 6.5 um.
+     - serious
+     - The tiles that face the northwest tile are mirrored (MX and MY), so
+       their pins meet it at the same offsets and a broadcast net crosses a
+       channel straight, on one track for both tiles. Broadcast bits go on
+       the long edge, configuration data narrows to 32-bit words, and the
+       east tile sits at the south edge of the arm with a 10 um strip.
+       Planned loads are 59% and 49%.
+     - scripts/channel_tracks.py on the real pin list before pin placement.
+       The top's global-route congestion at its first full pass.
+   * - R6
+     - The next-hop macros have no write mask, so writing one 32-bit entry
+       rewrites the other three in its row.
+     - minor
+     - Software writes a whole row of four entries from the staging
+       registers.
+     - ``+test=nexthop`` writes a row and reads back all four entries.
+   * - R7
+     - Two finishing lookups read one next-hop macro in about 1.7% of
+       cycles (1.1% in ``make model``), and the result path had no
+       arbiter.
+     - minor
+     - A four-way arbiter per next-hop macro. The loser waits in its
+       context, and a read starts only with a result-queue slot free.
+     - ``+test=workload`` and ``+test=backpressure``, results checked
+       against the brute-force match. ``make model`` models the arbiter.
+   * - R8
+     - Clock-gated registers with a synchronous reset keep their power-up
+       value, because no enable opens during reset. A context that powers
+       up busy is never freed.
+     - minor
+     - Each clock-gate wrapper ORs its domain's reset into the enable.
+     - The four-state reset simulation (Icarus), in which no control output
+       is unknown after reset. Sign-off gate simulation from random starts.
+   * - R9
+     - Error counters read in ``reg_clk`` while they count at 1 GHz can
+       return a torn value.
+     - minor
+     - Counters are read through ``COUNTER_READ``, which returns a snapshot
+       taken in the core.
+     - ``+test=parity`` forces parity errors, reads the counters and clears
+       them.
+   * - R10
+     - With every top register balanced to the tiles (about 430 ps of clock
+       latency), a result register launches late and misses the 500 ps
+       output delay by about 70 ps if the budget counts from the clock pin.
+     - none
+     - No fix needed. Port budgets count from the mean clock arrival at the
+       port registers, so the latency does not take from the 500 ps. The
+       port registers of each interface share one balanced branch to meet
+       the port-skew bar.
+     - Sign-off timing in ``func`` at every corner, with its port-skew
+       check.
+   * - R11
+     - The top comes to about 25,000 cells (8,700 flip-flops before logic)
+       against the planned 18,000.
+     - minor
+     - The cycle model sets the smallest context count that holds the
+       throughput with margin, and the planned size follows the first
+       synthesis.
+     - ``make model``, which chose eight contexts per group (32 in all).
+       First synthesis of ``lpm_top``, counted.
+   * - R12
+     - Choosing ``QUEUE_DEPTH`` to come nearest 22,000 cells always picks 8,
+       which adds queue entries that the throughput may not need.
+     - none
+     - Kept. Every depth from 2 to 8 is acceptable, a deeper queue absorbs
+       more bank conflicts, and the tile's size is set from synthesis. The
+       chosen depth is recorded with its measured throughput and area.
+     - First synthesis of ``lpm_tile`` at depths 2, 4 and 8, and
+       ``make model`` at the chosen depth.
+
+The review also worked through these points and found no fault: the search
+on an example with routes at /8, /16, /24 and /40, six probes on 63 of the
+65 paths and seven on two, the 54-cycle latency, the 94-bit lane, the key
+and result words, the entry fields (100 of 128 bits used), the next-hop
+index, the all-zero entry after a clear, the tile and die areas and the
+2.5 to 1 outline, macro pin access from an 18 um bank channel, the
+wire-only cycles 2 and 5, cycle 4 at about 840 ps with LVT cells, hold at
+the fast corner with buffers, the key and register-port budgets, static IR
+drop at about 1.1 W/mm2 within the 1% and 2% shares, the routing layers,
+and SLVT use under 25%.
