@@ -1,0 +1,72 @@
+{
+  "top": "lpm_tile",
+  "files": [
+    "rtl/lpm_clock_gate.v",
+    "rtl/lpm_ram_256x128.v",
+    "rtl/lpm_entry_check.v",
+    "rtl/lpm_bank_queue.v",
+    "rtl/lpm_bank.v",
+    "rtl/lpm_tile_config.v",
+    "rtl/lpm_tile.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lpm_tb",
+    "files": [
+      "rtl/lpm_arbiter.v",
+      "rtl/lpm_context.v",
+      "rtl/lpm_hash.v",
+      "rtl/lpm_mask.v",
+      "rtl/lpm_probe_queue.v",
+      "rtl/lpm_ready_picker.v",
+      "rtl/lpm_step.v",
+      "rtl/lpm_context_group.v",
+      "rtl/lpm_ingress.v",
+      "rtl/lpm_lane.v",
+      "rtl/lpm_round_robin.v",
+      "rtl/lpm_nexthop.v",
+      "rtl/lpm_sync.v",
+      "rtl/lpm_regs_core.v",
+      "rtl/lpm_regs_host.v",
+      "rtl/lpm_reset_sync.v",
+      "rtl/lpm_result_queue.v",
+      "rtl/lpm_search.v",
+      "rtl/lpm_top.v",
+      "tb/lpm_tb_pkg.sv",
+      "tb/lpm_tb.sv"
+    ],
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lpm_tile/config.mk",
+    "sdc": [
+      "constraints/lpm_tile_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
