@@ -222,16 +222,7 @@ module lpm_search #(
         end
     endgenerate
 
-    // Status
-    reg idle_q;
-    always @(posedge clk) begin
-        if (rst)
-            idle_q <= 1'b1;
-        else
-            idle_q <= ingress_empty & ~|group_busy;
-    end
-
     assign perr_event = perr_q;
-    assign idle = idle_q;
+    assign idle = ingress_empty & ~|group_busy;
 
 endmodule

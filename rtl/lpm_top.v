@@ -34,7 +34,7 @@ module lpm_top (
     // The tiles are hardened with their own QUEUE_DEPTH default, so the
     // arbiter's copy here must be changed together with lpm_tile's.
     localparam QUEUE_DEPTH = 8;
-    localparam CONTEXTS_PER_GROUP = 12;
+    localparam CONTEXTS_PER_GROUP = 8;
 
     wire         core_reset_n;
     reg          core_reset;
