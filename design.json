@@ -79,7 +79,8 @@
   "spec": "doc/spec.rst",
   "model": "model/lpm_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "lpm_tile"
   ],
   "platform": "asap7",
   "flow": {

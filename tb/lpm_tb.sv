@@ -1,0 +1,1407 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of lpm_top
+module lpm_tb;
+  import lpm_tb_pkg::*;
+
+  // Register map and commands
+  localparam logic [9:0] ADDR_STAGE0 = 10'h000;
+  localparam logic [9:0] ADDR_CMD = 10'h004;
+  localparam logic [9:0] ADDR_STATUS = 10'h005;
+  localparam logic [9:0] ADDR_READ0 = 10'h008;
+  localparam logic [3:0] OP_ENTRY_WRITE = 4'd1;
+  localparam logic [3:0] OP_ENTRY_READ = 4'd2;
+  localparam logic [3:0] OP_NEXTHOP_WRITE = 4'd3;
+  localparam logic [3:0] OP_NEXTHOP_READ = 4'd4;
+  localparam logic [3:0] OP_CLEAR = 4'd5;
+  localparam logic [3:0] OP_COUNTER_READ = 4'd6;
+  localparam logic [3:0] OP_COUNTER_CLEAR = 4'd7;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int LATENCY_LIMIT = 55;
+  localparam int REG_TIMEOUT = 4000;
+  localparam int ERROR_LIMIT = 40;
+
+  // Run settings
+  string test_name = "workload";
+  real period_ns = 1.0;
+  real reg_period_ns = 4.0;
+  real reg_phase_ns = 0.37;
+  longint unsigned seed = 1;
+
+  // Design ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic key_valid = 1'b0;
+  wire key_ready;
+  logic [7:0] key_tag = '0;
+  logic [11:0] key_vrf = '0;
+  logic [63:0] key_addr = '0;
+  wire res_valid;
+  logic res_ready = 1'b0;
+  wire [7:0] res_tag;
+  wire res_hit;
+  wire [6:0] res_len;
+  wire [31:0] res_nexthop;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [9:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [23:0] scan_in = '0;
+  wire [23:0] scan_out;
+
+  lpm_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .key_valid(key_valid),
+    .key_ready(key_ready),
+    .key_tag(key_tag),
+    .key_vrf(key_vrf),
+    .key_addr(key_addr),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_tag(res_tag),
+    .res_hit(res_hit),
+    .res_len(res_len),
+    .res_nexthop(res_nexthop),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Check tally
+  int checks = 0;
+  int errors = 0;
+
+  // Past the limit, only the first error of each kind is printed
+  bit error_kinds [string];
+
+  function automatic void report_error(string message);
+    string kind = message.substr(0, 15);
+    errors++;
+    if (errors <= ERROR_LIMIT || !error_kinds.exists(kind))
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    error_kinds[kind] = 1'b1;
+  endfunction
+
+  function automatic void expect_equal(logic [127:0] seen, logic [127:0] expected, string what);
+    checks++;
+    if (seen !== expected)
+      report_error($sformatf("%s: expected 0x%0h, seen 0x%0h", what, expected, seen));
+  endfunction
+
+  task automatic end_run();
+    $display("INFO run %s: %0d checks, %0d errors, %0d keys taken, %0d lookups answered, %0d dropped by rst_n, %0d register accesses",
+             test_name, checks, errors, keys_sent, results_done, lookups_dropped, reg_accesses);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic fail_now(string message);
+    report_error(message);
+    end_run();
+  endtask
+
+  // Core clock
+  // Outputs are sampled in the clock process just before it raises the
+  // clock, and inputs change on the falling edge, so zero-delay netlists
+  // see no race. Few distinct time steps keep the simulation fast.
+  longint core_cycle = 0;
+
+  task automatic core_clock_loop();
+    #(period_ns * 0.5);
+    forever begin
+      core_sample();
+      clk = 1'b1;
+      core_cycle++;
+      #(period_ns * 0.5);
+      clk = 1'b0;
+      core_drive();
+      #(period_ns * 0.5);
+    end
+  endtask
+
+  task automatic core_step(int cycles);
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.5);
+  endtask
+
+  // Register clock
+  longint reg_cycle = 0;
+  real reg_drive_time = -1.0;
+
+  task automatic reg_clock_loop();
+    #(reg_phase_ns);
+    forever begin
+      #(reg_period_ns * 0.5);
+      reg_sample();
+      reg_clk = 1'b1;
+      reg_cycle++;
+      #(reg_period_ns * 0.5);
+      reg_clk = 1'b0;
+    end
+  endtask
+
+  task automatic reg_step();
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.5);
+    reg_drive_time = $realtime;
+  endtask
+
+  // Key source
+  typedef struct {
+    logic [7:0]  tag;
+    logic [11:0] vrf;
+    logic [63:0] addr;
+  } key_t;
+
+  key_t key_queue[$];
+  int next_tag = 0;
+  int key_idle_percent = 0;
+  bit key_taken = 1'b0;
+  int tag_stalls = 0;
+
+  function automatic void key_push(logic [11:0] vrf, logic [63:0] addr);
+    key_queue.push_back('{tag: 8'(next_tag), vrf: vrf, addr: addr});
+    next_tag = (next_tag + 1) % 256;
+  endfunction
+
+  function automatic void key_push_for_routes(int random_percent_keys, logic [11:0] vrfs[$]);
+    if (table_routes.size() == 0 || random_percent(random_percent_keys)) begin
+      key_push(vrfs[random_below(vrfs.size())], random64());
+    end else begin
+      route_t route = table_routes[random_below(table_routes.size())];
+      key_push(route.vrf, route.addr | (random64() & ~prefix_mask(route.len)));
+    end
+  endfunction
+
+  // Handshake timing draws come from their own generator, so the keys and
+  // tables of a run stay the same whatever the design's timing.
+  longint unsigned policy_state = 64'h6A09E667F3BCC909;
+
+  function automatic int policy_below(int limit);
+    policy_state ^= policy_state << 13;
+    policy_state ^= policy_state >> 7;
+    policy_state ^= policy_state << 17;
+    return int'(policy_state % longint'(limit));
+  endfunction
+
+  function automatic bit policy_percent(int percent);
+    return policy_below(100) < percent;
+  endfunction
+
+  // Result sink policy
+  int ready_percent = 100;
+  int ready_stall_percent = 0;
+  int ready_stall_left = 0;
+
+  // Scoreboard, one lookup per tag
+  bit outstanding [256];
+  bit offered [256];
+  longint sent_edge [256];
+  logic [11:0] sent_vrf [256];
+  logic [63:0] sent_addr [256];
+  bit expect_hit [256];
+  int expect_len [256];
+  logic [31:0] expect_nexthop [256];
+  int outstanding_count = 0;
+  int keys_sent = 0;
+  int results_done = 0;
+  int results_hit = 0;
+  int lookups_dropped = 0;
+  int latency_max = 0;
+  int latency_last = 0;
+  int window_first = -1;
+  int window_last = -1;
+  longint window_first_edge = 0;
+  longint window_last_edge = 0;
+  bit judging = 1'b0;
+  longint edges_since_release = 0;
+  bit result_held = 1'b0;
+  logic [47:0] result_held_word = '0;
+  logic [31:0] nexthop_model [4096];
+
+  initial begin
+    for (int tag = 0; tag < 256; tag++) begin
+      outstanding[tag] = 1'b0;
+      offered[tag] = 1'b0;
+      sent_edge[tag] = 0;
+      sent_vrf[tag] = '0;
+      sent_addr[tag] = '0;
+      expect_hit[tag] = 1'b0;
+      expect_len[tag] = 0;
+      expect_nexthop[tag] = '0;
+    end
+    for (int index = 0; index < 4096; index++)
+      nexthop_model[index] = '0;
+  end
+
+  // Keeps a few keys queued while traffic_on is set
+  bit traffic_on = 1'b0;
+  logic [11:0] traffic_vrfs[$];
+
+  function automatic void core_drive();
+    if (traffic_on && key_queue.size() < 8)
+      key_push_for_routes(15, traffic_vrfs);
+
+    if (ready_stall_left > 0) begin
+      ready_stall_left--;
+      res_ready = 1'b0;
+    end else if (policy_percent(ready_stall_percent)) begin
+      ready_stall_left = 100 + policy_below(300);
+      res_ready = 1'b0;
+    end else begin
+      res_ready = policy_percent(ready_percent);
+    end
+
+    if (key_taken) begin
+      key_valid = 1'b0;
+      key_taken = 1'b0;
+    end
+    if (!key_valid && key_queue.size() > 0 && !policy_percent(key_idle_percent)) begin
+      if (outstanding[key_queue[0].tag]) begin
+        tag_stalls++;
+      end else begin
+        key_t key = key_queue.pop_front();
+        key_tag = key.tag;
+        key_vrf = key.vrf;
+        key_addr = key.addr;
+        key_valid = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic string key_text(logic [11:0] vrf, logic [63:0] addr);
+    return $sformatf("vrf 0x%03h addr 0x%016h", vrf, addr);
+  endfunction
+
+  function automatic void core_sample();
+    longint edge_index = core_cycle + 1;
+    logic [47:0] result_word = {res_tag, res_hit, res_len, res_nexthop};
+
+    if (!rst_n) begin
+      edges_since_release = 0;
+    end else begin
+      edges_since_release++;
+    end
+    if (!judging)
+      return;
+
+    // Core reset: no transfer, every lookup dropped
+    if (!rst_n) begin
+      checks++;
+      if (key_ready !== 1'b0)
+        report_error("key_ready high while rst_n is asserted");
+      if (res_valid !== 1'b0)
+        report_error("res_valid high while rst_n is asserted");
+      for (int tag = 0; tag < 256; tag++) begin
+        if (outstanding[tag])
+          lookups_dropped++;
+        outstanding[tag] = 1'b0;
+        offered[tag] = 1'b0;
+      end
+      outstanding_count = 0;
+      result_held = 1'b0;
+      return;
+    end
+    if (edges_since_release <= longint'(SWEEP_CYCLES) && key_ready !== 1'b0)
+      report_error($sformatf("key_ready high %0d cycles after rst_n was released, before the clearing sweep can end",
+                             edges_since_release - 1));
+
+    // Key transfer
+    if (key_valid && key_ready === 1'b1) begin
+      match_t best = reference_match(key_vrf, key_addr);
+      if (outstanding[key_tag])
+        report_error($sformatf("bench sent tag 0x%02h twice", key_tag));
+      outstanding[key_tag] = 1'b1;
+      offered[key_tag] = 1'b0;
+      sent_edge[key_tag] = edge_index;
+      sent_vrf[key_tag] = key_vrf;
+      sent_addr[key_tag] = key_addr;
+      expect_hit[key_tag] = best.hit;
+      expect_len[key_tag] = best.len;
+      expect_nexthop[key_tag] = best.hit ? nexthop_model[best.index] : 32'd0;
+      outstanding_count++;
+      keys_sent++;
+      key_taken = 1'b1;
+    end
+
+    // Result offer and transfer
+    if (res_valid === 1'b1) begin
+      if (result_held) begin
+        checks++;
+        if (result_word !== result_held_word)
+          report_error($sformatf("result word changed while held: was 0x%012h, now 0x%012h",
+                                 result_held_word, result_word));
+      end
+      // Latency counts from the transfer edge to the edge that raised res_valid
+      if (outstanding[res_tag] && !offered[res_tag]) begin
+        offered[res_tag] = 1'b1;
+        latency_last = int'(edge_index - 1 - sent_edge[res_tag]);
+        if (latency_last > latency_max)
+          latency_max = latency_last;
+      end
+      if (res_ready) begin
+        checks++;
+        if (!outstanding[res_tag]) begin
+          report_error($sformatf("result with tag 0x%02h taken, but no lookup with that tag is in flight", res_tag));
+        end else begin
+          if (res_hit !== expect_hit[res_tag] || int'(res_len) != expect_len[res_tag]
+              || res_nexthop !== expect_nexthop[res_tag])
+            report_error($sformatf("tag 0x%02h key %s: expected hit %0d len %0d nexthop 0x%08h, seen hit %0d len %0d nexthop 0x%08h",
+                                   res_tag, key_text(sent_vrf[res_tag], sent_addr[res_tag]),
+                                   expect_hit[res_tag], expect_len[res_tag], expect_nexthop[res_tag],
+                                   res_hit, res_len, res_nexthop));
+          outstanding[res_tag] = 1'b0;
+          outstanding_count--;
+          results_done++;
+          if (res_hit)
+            results_hit++;
+          if (results_done == window_first)
+            window_first_edge = edge_index;
+          if (results_done == window_last)
+            window_last_edge = edge_index;
+        end
+      end
+      result_held = !res_ready;
+      result_held_word = result_word;
+    end else begin
+      if (result_held) begin
+        checks++;
+        report_error("res_valid fell before the result was taken");
+      end
+      result_held = 1'b0;
+    end
+  endfunction
+
+  // Register port monitor
+  bit reg_ack_before = 1'b0;
+  bit reg_req_before = 1'b0;
+  bit reg_reset_before = 1'b0;
+
+  function automatic void reg_sample();
+    if (judging) begin
+      if (!reg_rst_n) begin
+        checks++;
+        if (reg_ack !== 1'b0)
+          report_error("reg_ack high while reg_rst_n is asserted");
+      end else if (!reg_reset_before) begin
+        if (reg_ack === 1'b1 && !reg_ack_before && !reg_req_before)
+          report_error("reg_ack rose with no request");
+        if (reg_ack !== 1'b1 && reg_ack_before && reg_req && reg_req_before)
+          report_error("reg_ack fell while the request was still held");
+      end
+    end
+    reg_ack_before = (reg_ack === 1'b1);
+    reg_req_before = reg_req;
+    reg_reset_before = !reg_rst_n;
+  endfunction
+
+  // Register host
+  int reg_accesses = 0;
+  logic [31:0] staged [4];
+  bit staged_known [4];
+  real last_ack_time = 0.0;
+
+  initial begin
+    for (int word = 0; word < 4; word++) begin
+      staged[word] = '0;
+      staged_known[word] = 1'b0;
+    end
+  end
+
+  // Starts at once when align is clear, else at the next drive point
+  task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input bit align = 1'b1);
+    int waited = 0;
+    if (align && $realtime != reg_drive_time)
+      reg_step();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    do begin
+      reg_step();
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fail_now($sformatf("no acknowledge for the access to 0x%03h", addr));
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    last_ack_time = $realtime;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      reg_step();
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fail_now($sformatf("reg_ack stays high after the access to 0x%03h", addr));
+    end while (reg_ack !== 1'b0);
+    reg_accesses++;
+  endtask
+
+  task automatic reg_write_word(logic [9:0] addr, logic [31:0] data, bit align = 1'b1);
+    logic [31:0] ignored;
+    reg_access(1'b1, addr, data, ignored, align);
+    if (addr < 10'd4) begin
+      staged[addr[1:0]] = data;
+      staged_known[addr[1:0]] = 1'b1;
+    end
+  endtask
+
+  task automatic reg_read_word(logic [9:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, 32'd0, data);
+  endtask
+
+  task automatic reg_read_expect(logic [9:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    expect_equal(128'(data), 128'(expected), what);
+  endtask
+
+  function automatic logic [31:0] command_word(logic [3:0] op, int global_bank, int row, int way);
+    logic [31:0] word = '0;
+    word[3:0] = op;
+    word[5:4] = 2'(global_bank / 4);
+    word[7:6] = 2'(global_bank % 4);
+    word[15:8] = 8'(row);
+    word[16] = 1'(way);
+    return word;
+  endfunction
+
+  task automatic command(logic [3:0] op, int global_bank = 0, int row = 0, int way = 0);
+    reg_write_word(ADDR_CMD, command_word(op, global_bank, row, way));
+  endtask
+
+  task automatic stage(logic [127:0] data);
+    for (int word = 0; word < 4; word++) begin
+      if (!staged_known[word] || staged[word] !== data[32 * word +: 32])
+        reg_write_word(ADDR_STAGE0 + 10'(word), data[32 * word +: 32]);
+    end
+  endtask
+
+  task automatic read_back(output logic [127:0] data);
+    for (int word = 0; word < 4; word++) begin
+      logic [31:0] part;
+      reg_read_word(ADDR_READ0 + 10'(word), part);
+      data[32 * word +: 32] = part;
+    end
+  endtask
+
+  task automatic entry_write(int global_bank, int row, int way, logic [127:0] entry);
+    stage(entry);
+    command(OP_ENTRY_WRITE, global_bank, row, way);
+  endtask
+
+  task automatic entry_read(int global_bank, int row, int way, output logic [127:0] entry);
+    command(OP_ENTRY_READ, global_bank, row, way);
+    read_back(entry);
+  endtask
+
+  task automatic nexthop_write(int macro, int row, logic [127:0] data);
+    stage(data);
+    command(OP_NEXTHOP_WRITE, macro, row);
+    for (int word = 0; word < 4; word++)
+      nexthop_model[macro * 1024 + row * 4 + word] = data[32 * word +: 32];
+  endtask
+
+  task automatic nexthop_read(int macro, int row, output logic [127:0] data);
+    command(OP_NEXTHOP_READ, macro, row);
+    read_back(data);
+  endtask
+
+  function automatic void model_clear();
+    reference_clear();
+    for (int index = 0; index < 4096; index++)
+      nexthop_model[index] = '0;
+  endfunction
+
+  task automatic table_clear();
+    command(OP_CLEAR);
+    model_clear();
+  endtask
+
+  // Next-hop rows for the route generator
+  logic [127:0] nexthop_rows [$];
+  int nexthop_row_macro [$];
+  int nexthop_row_index [$];
+
+  task automatic nexthop_rows_make(int count);
+    bit used [int];
+    nexthop_pool.delete();
+    nexthop_rows.delete();
+    nexthop_row_macro.delete();
+    nexthop_row_index.delete();
+    while (nexthop_rows.size() < count) begin
+      int macro = nexthop_rows.size() % 4;
+      int row = random_below(256);
+      if (!used.exists(macro * 256 + row)) begin
+        used[macro * 256 + row] = 1'b1;
+        nexthop_rows.push_back({random64(), random64()});
+        nexthop_row_macro.push_back(macro);
+        nexthop_row_index.push_back(row);
+        for (int word = 0; word < 4; word++)
+          nexthop_pool.push_back(12'(macro * 1024 + row * 4 + word));
+      end
+    end
+  endtask
+
+  task automatic nexthop_rows_load();
+    foreach (nexthop_rows[i])
+      nexthop_write(nexthop_row_macro[i], nexthop_row_index[i], nexthop_rows[i]);
+  endtask
+
+  // Writes every entry the builder placed, then makes its routes the reference
+  // Entries go in order of their first and last staging words, so that
+  // most writes leave those two words as they are.
+  task automatic tables_load();
+    real start = $realtime;
+    logic [76:0] order[$];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (slot_full[bank][row][way])
+            order.push_back({slot_entry[bank][row][way][127:96], slot_entry[bank][row][way][31:0],
+                             4'(bank), 8'(row), 1'(way)});
+        end
+      end
+    end
+    order.sort();
+    foreach (order[i]) begin
+      int bank = int'(order[i][12:9]);
+      int row = int'(order[i][8:1]);
+      int way = int'(order[i][0]);
+      entry_write(bank, row, way, slot_entry[bank][row][way]);
+    end
+    reference_from_table();
+    $display("INFO loaded %0d entries for %0d routes in %0.1f us", builder_entries, table_routes.size(),
+             ($realtime - start) / 1000.0);
+  endtask
+
+  task automatic tables_build();
+    if (!build_tables())
+      fail_now($sformatf("table builder could not place %0d entries", table_entry_count));
+  endtask
+
+  // Free slot for one more entry in the builder's tables
+  task automatic slot_for(logic [76:0] word, output int global_bank, output int row, output int way);
+    int bank [2];
+    int rows [2];
+    candidate_buckets(word, bank[0], rows[0], bank[1], rows[1]);
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      for (int free_way = 0; free_way < WAYS; free_way++) begin
+        if (!slot_full[bank[candidate]][rows[candidate]][free_way]) begin
+          global_bank = bank[candidate];
+          row = rows[candidate];
+          way = free_way;
+          return;
+        end
+      end
+    end
+    fail_now("no free slot for an extra entry");
+  endtask
+
+  // Runs of lookups
+  task automatic drain(int limit_cycles);
+    int waited = 0;
+    while ((key_queue.size() > 0 || key_valid || outstanding_count > 0) && waited < limit_cycles) begin
+      core_step(1);
+      waited++;
+    end
+    if (key_queue.size() > 0 || key_valid || outstanding_count > 0) begin
+      string tags = "";
+      for (int tag = 0; tag < 256; tag++) begin
+        if (outstanding[tag])
+          tags = {tags, $sformatf(" 0x%02h", tag)};
+      end
+      fail_now($sformatf("%0d lookups unanswered and %0d keys not taken after %0d cycles, tags%s",
+                         outstanding_count, key_queue.size() + int'(key_valid), limit_cycles, tags));
+    end
+  endtask
+
+  task automatic lookup_one(logic [11:0] vrf, logic [63:0] addr);
+    key_push(vrf, addr);
+    drain(400);
+  endtask
+
+  task automatic wait_key_ready(int limit_cycles);
+    int waited = 0;
+    while (key_ready !== 1'b1) begin
+      core_step(1);
+      waited++;
+      if (waited > limit_cycles)
+        fail_now($sformatf("key_ready still low %0d cycles after the reset", limit_cycles));
+    end
+  endtask
+
+  // Power-up reset of both domains
+  task automatic reset_start();
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_step(12);
+    reg_rst_n = 1'b1;
+    core_step(3);
+    rst_n = 1'b1;
+    judging = 1'b1;
+    wait_key_ready(SWEEP_CYCLES + 200);
+  endtask
+
+  // Workload run, a random stream over a table loaded to 85%
+  task automatic test_workload();
+    logic [11:0] vrfs[$] = '{12'h000, 12'h001, 12'h002, 12'h003, 12'h123, 12'h7FF, 12'hFFE, 12'hFFF};
+    int key_count = 12000;
+    longint probe_total = 0;
+    int builder_mismatches = 0;
+    nexthop_rows_make(64);
+    if (!routes_grow(6963, vrfs, 35))
+      fail_now("route generator could not reach 6963 entries");
+    tables_build();
+    $display("INFO %0d routes, %0d entries in %0d slots (%0.1f%%), %0d cuckoo kicks", table_routes.size(),
+             builder_entries, SLOTS, 100.0 * builder_entries / SLOTS, builder_kicks);
+    nexthop_rows_load();
+    tables_load();
+
+    // Keys, with the builder's own search as a cross-check of the builder
+    for (int i = 0; i < key_count; i++) begin
+      int probes;
+      match_t predicted;
+      match_t reference;
+      key_push_for_routes(20, vrfs);
+      predicted = builder_search(key_queue[i].vrf, key_queue[i].addr, probes);
+      reference = reference_match(key_queue[i].vrf, key_queue[i].addr);
+      probe_total += longint'(probes);
+      if (predicted.hit != reference.hit || predicted.len != reference.len || predicted.index != reference.index)
+        builder_mismatches++;
+    end
+    if (builder_mismatches > 0)
+      report_error($sformatf("bench table builder disagrees with the reference on %0d keys", builder_mismatches));
+    $display("INFO builder predicts %0.3f probes per lookup", real'(probe_total) / key_count);
+
+    window_first = 2000;
+    window_last = key_count - 1000;
+    ready_percent = 100;
+    drain(key_count * 8 + 1000);
+    $display("INFO %0d of %0d lookups hit, %0d tag stalls", results_hit, results_done, tag_stalls);
+    $display("FIGURE cycles_per_lookup %0.3f",
+             real'(window_last_edge - window_first_edge) / (window_last - window_first));
+  endtask
+
+  // Latency run, one lookup at a time at every result length
+  task automatic test_latency();
+    logic [11:0] vrf = 12'h2A5;
+    logic [63:0] base = random64();
+    int worst_len = 0;
+    nexthop_rows_make(16);
+    for (int len = 1; len <= 64; len++)
+      void'(route_add('{vrf: vrf, len: len, addr: base, index: random_nexthop_index()}));
+    tables_build();
+    nexthop_rows_load();
+    tables_load();
+    for (int len = 1; len <= 64; len++) begin
+      logic [63:0] addr = (len == 64) ? base : base ^ (64'd1 << (63 - len));
+      lookup_one(vrf, addr);
+      if (latency_last >= latency_max)
+        worst_len = len;
+      core_step(4);
+    end
+    lookup_one(vrf + 12'd1, base);
+    $display("INFO longest latency at result length %0d", worst_len);
+    checks++;
+    if (latency_max > LATENCY_LIMIT)
+      report_error($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // Small random table for the shorter runs
+  task automatic small_table(logic [11:0] vrfs[$], int entries, int nexthop_row_count);
+    routes_clear();
+    nexthop_rows_make(nexthop_row_count);
+    if (!routes_grow(entries, vrfs, 40))
+      fail_now("route generator failed");
+    tables_build();
+  endtask
+
+  task automatic tables_reload();
+    nexthop_rows_load();
+    tables_load();
+  endtask
+
+  // Core reset: the tables empty, and one key stays offered through it
+  int results_at_release = 0;
+
+  function automatic void core_reset_assert();
+    rst_n = 1'b0;
+    model_clear();
+    key_queue.delete();
+    if (!key_valid || key_taken)
+      key_push(12'h0A1, random64());
+  endfunction
+
+  // Offsets from the rising edge stay clear of the clock edges
+  task automatic core_reset_at(real offset);
+    @(posedge clk);
+    #(offset);
+    core_reset_assert();
+  endtask
+
+  task automatic core_release_at(int cycles, real offset);
+    repeat (cycles) @(posedge clk);
+    #(offset);
+    rst_n = 1'b1;
+    results_at_release = results_done;
+  endtask
+
+  // The key held across the reset is taken after the sweep and misses
+  task automatic after_core_reset();
+    drain(SWEEP_CYCLES + 400);
+    checks++;
+    if (results_done != results_at_release + 1)
+      report_error($sformatf("%0d lookups answered after the reset, expected the held key alone",
+                             results_done - results_at_release));
+  endtask
+
+  // Moves an asynchronous reset edge off the core clock edges
+  task automatic clear_of_core_edge();
+    real phase = $realtime;
+    real into_half = phase - period_ns * 0.5 * $floor(phase / (period_ns * 0.5));
+    if (into_half < 0.01 || into_half > period_ns * 0.5 - 0.01)
+      #(0.02);
+  endtask
+
+  // Core reset run, in mid-traffic
+  task automatic test_reset_core();
+    logic [11:0] vrfs[$] = '{12'h0A1, 12'h0A2};
+    route_t pending_route;
+    logic [76:0] pending_word;
+    logic [127:0] pending_entry;
+    logic [127:0] seen;
+    logic [31:0] status;
+    int pending_bank;
+    int pending_row;
+    int pending_way;
+    real release_time;
+    real ack_time;
+    small_table(vrfs, 24, 2);
+    tables_reload();
+    ready_percent = 70;
+    key_idle_percent = 30;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int i = 0; i < 300; i++)
+        key_push_for_routes(15, vrfs);
+      core_step(80 + random_below(40));
+      case (phase)
+        0: begin
+          // Just before an edge that would take a key
+          int tries = 0;
+          do begin
+            @(posedge clk);
+            #(period_ns - 0.02);
+            tries++;
+          end while (!(key_valid && key_ready === 1'b1) && tries < 500);
+          checks++;
+          if (tries >= 500)
+            report_error("no cycle with key_valid and key_ready high before the reset");
+          core_reset_assert();
+          core_release_at(3, period_ns * 0.3);
+        end
+        1: begin
+          // Just after an edge, held long enough for register accesses
+          core_reset_at(0.001);
+          core_step(6);
+          reg_write_word(ADDR_STAGE0 + 10'd2, 32'h5A5A_0F0F);
+          reg_read_expect(ADDR_STAGE0 + 10'd2, 32'h5A5A_0F0F, "STAGE2 written during rst_n");
+          reg_read_word(ADDR_STATUS, status);
+          checks++;
+          if (!status[1])
+            report_error($sformatf("STATUS 0x%08h during rst_n, bit 1 clear", status));
+          core_release_at(2, period_ns - 0.03);
+          core_step(20);
+          reg_read_word(ADDR_STATUS, status);
+          checks++;
+          if (!status[1])
+            report_error($sformatf("STATUS 0x%08h during the clearing sweep, bit 1 clear", status));
+        end
+        2: begin
+          // Mid-cycle
+          core_reset_at(period_ns * 0.45);
+          core_release_at(2, period_ns * 0.55);
+        end
+        default: begin
+          // While a result is held by the receiver
+          int tries = 0;
+          ready_percent = 0;
+          do begin
+            core_step(1);
+            tries++;
+          end while (res_valid !== 1'b1 && tries < 500);
+          checks++;
+          if (tries >= 500)
+            report_error("no result offered before the reset");
+          core_reset_at(period_ns * 0.8);
+          ready_percent = 70;
+          core_release_at(6, period_ns * 0.1);
+        end
+      endcase
+      after_core_reset();
+      tables_reload();
+    end
+
+    // A command pending across rst_n waits for the sweep
+    pending_route = '{vrf: 12'h0A3, len: 32, addr: random64() & prefix_mask(32), index: nexthop_pool[0]};
+    pending_word = key_word(pending_route.vrf, pending_route.addr, 32);
+    pending_entry = entry_bits(pending_word, 1'b1, 1'b1, pending_route.index, 32);
+    slot_for(pending_word, pending_bank, pending_row, pending_way);
+    for (int i = 0; i < 200; i++)
+      key_push_for_routes(15, vrfs);
+    stage(pending_entry);
+    reg_step();
+    fork
+      begin
+        command(OP_ENTRY_WRITE, pending_bank, pending_row, pending_way);
+        ack_time = last_ack_time;
+      end
+      begin
+        // The register side takes the request at the next edge
+        @(posedge reg_clk);
+        #(0.1);
+        clear_of_core_edge();
+        core_reset_assert();
+        core_release_at(10, period_ns * 0.6);
+        release_time = $realtime;
+      end
+    join
+    checks++;
+    if (ack_time < release_time + SWEEP_CYCLES * period_ns)
+      report_error($sformatf("command pending across rst_n acknowledged %0.1f ns after the release, before the sweep could end",
+                             ack_time - release_time));
+    after_core_reset();
+    entry_read(pending_bank, pending_row, pending_way, seen);
+    expect_equal(seen, pending_entry, "entry written by the command pending across rst_n");
+    tables_reload();
+    reference_add(pending_route);
+    for (int i = 0; i < 40; i++)
+      key_push(pending_route.vrf, pending_route.addr | (random64() & ~prefix_mask(32)));
+    for (int i = 0; i < 200; i++)
+      key_push_for_routes(15, vrfs);
+    drain(3000);
+  endtask
+
+  // Asserts reg_rst_n after offset ns and drops any request with it
+  task automatic reg_reset_pulse(real offset, int cycles);
+    #(offset);
+    clear_of_core_edge();
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (cycles) @(posedge reg_clk);
+    #(reg_period_ns * 0.6);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Register-port reset run, with lookups going on
+  task automatic test_reset_reg();
+    logic [11:0] vrfs[$] = '{12'h007};
+    route_t extra_route;
+    logic [76:0] extra_word;
+    logic [127:0] first_entry;
+    logic [127:0] second_entry;
+    logic [127:0] seen;
+    logic [31:0] held_stage [4];
+    int extra_bank;
+    int extra_row;
+    int extra_way;
+    real clear_time;
+    small_table(vrfs, 24, 2);
+    tables_reload();
+    traffic_vrfs = vrfs;
+    traffic_on = 1'b1;
+    ready_percent = 90;
+    key_idle_percent = 30;
+
+    // Idle port, then a staging write in the first cycle after the reset
+    for (int word = 0; word < 4; word++)
+      reg_write_word(ADDR_STAGE0 + 10'(word), 32'(random64()));
+    for (int word = 0; word < 4; word++)
+      held_stage[word] = staged[word];
+    reg_step();
+    reg_reset_pulse(reg_period_ns * 0.45, 3);
+    reg_write_word(ADDR_STAGE0 + 10'd1, 32'hC0DE_0001, 1'b0);
+    held_stage[1] = 32'hC0DE_0001;
+    for (int word = 0; word < 4; word++)
+      reg_read_expect(ADDR_STAGE0 + 10'(word), held_stage[word], $sformatf("STAGE%0d after reg_rst_n", word));
+
+    // Entry write cut by the reset, then a write and read-back of the same entry
+    extra_route = '{vrf: 12'h009, len: 32, addr: random64() & prefix_mask(32), index: nexthop_pool[1]};
+    extra_word = key_word(extra_route.vrf, extra_route.addr, 32);
+    slot_for(extra_word, extra_bank, extra_row, extra_way);
+    first_entry = entry_bits(extra_word, 1'b1, 1'b1, nexthop_pool[2], 32);
+    second_entry = entry_bits(extra_word, 1'b1, 1'b1, extra_route.index, 32);
+    stage(first_entry);
+    reg_step();
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = ADDR_CMD;
+    reg_wdata = command_word(OP_ENTRY_WRITE, extra_bank, extra_row, extra_way);
+    @(posedge reg_clk);
+    reg_reset_pulse(0.3, 2);
+    reg_write_word(ADDR_STAGE0, second_entry[31:0], 1'b0);
+    entry_write(extra_bank, extra_row, extra_way, second_entry);
+    entry_read(extra_bank, extra_row, extra_way, seen);
+    expect_equal(seen, second_entry, "entry rewritten after reg_rst_n cut its first write");
+    reference_add(extra_route);
+    for (int i = 0; i < 20; i++)
+      key_push(extra_route.vrf, extra_route.addr | (random64() & ~prefix_mask(32)));
+    core_step(200);
+
+    // Clear cut by the reset, then a write held from the first cycle after it
+    traffic_on = 1'b0;
+    drain(2000);
+    extra_route.addr = random64() & prefix_mask(32);
+    extra_word = key_word(extra_route.vrf, extra_route.addr, 32);
+    slot_for(extra_word, extra_bank, extra_row, extra_way);
+    first_entry = entry_bits(extra_word, 1'b1, 1'b1, extra_route.index, 32);
+    stage(first_entry);
+    reg_step();
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = ADDR_CMD;
+    reg_wdata = command_word(OP_CLEAR, 0, 0, 0);
+    clear_time = $realtime;
+    repeat (4) @(posedge reg_clk);
+    reg_reset_pulse(reg_period_ns * 0.7, 2);
+    reg_write_word(ADDR_CMD, command_word(OP_ENTRY_WRITE, extra_bank, extra_row, extra_way), 1'b0);
+    checks++;
+    if (last_ack_time < clear_time + SWEEP_CYCLES * period_ns)
+      report_error($sformatf("write after reg_rst_n acknowledged %0.1f ns after the clear began, before the clear could end",
+                             last_ack_time - clear_time));
+    model_clear();
+    entry_read(extra_bank, extra_row, extra_way, seen);
+    expect_equal(seen, first_entry, "entry written after the clear cut by reg_rst_n");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (slot_full[bank][row][0] && !(bank == extra_bank && row == extra_row)) begin
+          entry_read(bank, row, 0, seen);
+          expect_equal(seen, 128'd0, "entry after the clear");
+          bank = BANKS;
+          break;
+        end
+      end
+    end
+    reference_add(extra_route);
+    for (int i = 0; i < 20; i++)
+      key_push(extra_route.vrf, extra_route.addr | (random64() & ~prefix_mask(32)));
+    for (int i = 0; i < 60; i++)
+      key_push_for_routes(10, vrfs);
+    drain(2000);
+  endtask
+
+  // Back-pressure run
+  task automatic test_backpressure();
+    logic [11:0] vrfs[$] = '{12'h005, 12'h006};
+    small_table(vrfs, 100, 4);
+    tables_reload();
+    ready_percent = 50;
+    ready_stall_percent = 1;
+    for (int i = 0; i < 1500; i++)
+      key_push_for_routes(20, vrfs);
+    drain(40000);
+    $display("INFO %0d of %0d lookups hit", results_hit, results_done);
+  endtask
+
+  // A probe at this length reads the target bank
+  function automatic bit path_in_bank(logic [11:0] vrf, logic [63:0] addr, int len, int target);
+    int bank_a;
+    int row_a;
+    int bank_b;
+    int row_b;
+    candidate_buckets(key_word(vrf, addr, len), bank_a, row_a, bank_b, row_b);
+    return bank_a == target || bank_b == target;
+  endfunction
+
+  // Bank conflict run, every lane aimed at one bank
+  task automatic test_bank_conflict();
+    int target = 9;
+    int levels[6] = '{1, 2, 4, 8, 16, 32};
+    logic [11:0] miss_vrf = '0;
+    logic [63:0] miss_prefix = '0;
+    logic [11:0] hit_vrf = 12'hB01;
+    logic [63:0] hit_prefix = '0;
+    bit found = 1'b0;
+    longint start_cycle;
+    nexthop_rows_make(4);
+
+    // VRF and upper 32 bits whose whole miss path reads the target bank
+    for (int vrf = 16; vrf < 4096 && !found; vrf++) begin
+      logic [63:0] addr = '0;
+      int level = 0;
+      int tries = 0;
+      while (level < 6 && tries < 4000) begin
+        int low_bit = 64 - levels[level];
+        int high_bit = (level == 0) ? 63 : 63 - levels[level - 1];
+        logic [63:0] candidate = addr;
+        for (int bit_index = low_bit; bit_index <= high_bit; bit_index++)
+          candidate[bit_index] = 1'(random_below(2));
+        tries++;
+        if (path_in_bank(12'(vrf), candidate, levels[level], target)) begin
+          addr = candidate;
+          level++;
+          tries = 0;
+        end else if (tries > 64 && level < 4) begin
+          break;
+        end
+      end
+      if (level == 6) begin
+        found = 1'b1;
+        miss_vrf = 12'(vrf);
+        miss_prefix = addr;
+      end
+    end
+    if (!found)
+      fail_now("no VRF found whose search path stays in one bank");
+    do
+      hit_prefix = random64() & prefix_mask(32);
+    while (!path_in_bank(hit_vrf, hit_prefix, 32, target));
+    $display("INFO bank %0d: miss path under vrf 0x%03h prefix 0x%08h, hit /32 under vrf 0x%03h",
+             target, miss_vrf, miss_prefix[63:32], hit_vrf);
+
+    // A /1 route on the miss path and a /32 with a /40 below it
+    routes_clear();
+    void'(route_add('{vrf: miss_vrf, len: 1, addr: miss_prefix, index: nexthop_pool[0]}));
+    void'(route_add('{vrf: hit_vrf, len: 32, addr: hit_prefix, index: nexthop_pool[1]}));
+    void'(route_add('{vrf: hit_vrf, len: 40, addr: hit_prefix | (64'h5A << 24), index: nexthop_pool[2]}));
+    tables_build();
+    tables_reload();
+
+    ready_percent = 100;
+    start_cycle = core_cycle;
+    for (int i = 0; i < 1200; i++) begin
+      int pick = random_below(10);
+      if (pick < 7)
+        key_push(miss_vrf, miss_prefix | (random64() & ~prefix_mask(32)));
+      else if (pick < 9)
+        key_push(hit_vrf, hit_prefix | (random64() & ~prefix_mask(32)));
+      else
+        key_push(hit_vrf, hit_prefix | (64'h5A << 24) | (random64() & ~prefix_mask(40)));
+    end
+    drain(30000);
+    $display("INFO %0d of %0d lookups hit, %0d cycles", results_hit, results_done, core_cycle - start_cycle);
+  endtask
+
+  // Next-hop run, rows written whole and read back
+  task automatic test_nexthop();
+    logic [11:0] vrfs[$] = '{12'h0C4};
+    logic [127:0] seen;
+    nexthop_rows_make(8);
+    nexthop_read(nexthop_row_macro[0], nexthop_row_index[0], seen);
+    expect_equal(seen, 128'd0, "next-hop row after the reset");
+    nexthop_rows_load();
+    foreach (nexthop_rows[i]) begin
+      nexthop_read(nexthop_row_macro[i], nexthop_row_index[i], seen);
+      for (int word = 0; word < 4; word++)
+        expect_equal(128'(seen[32 * word +: 32]), 128'(nexthop_rows[i][32 * word +: 32]),
+                     $sformatf("next-hop macro %0d row %0d word %0d", nexthop_row_macro[i], nexthop_row_index[i], word));
+    end
+
+    // Routes that use every word of every row
+    routes_clear();
+    for (int i = 0; i < nexthop_pool.size(); i++)
+      void'(route_add('{vrf: vrfs[0], len: 8 + random_below(48), addr: random64(), index: nexthop_pool[i]}));
+    tables_build();
+    tables_load();
+    for (int i = 0; i < 200; i++)
+      key_push_for_routes(5, vrfs);
+    drain(3000);
+
+    // Rewrite rows, then the same routes return the new entries
+    for (int i = 0; i < 3; i++) begin
+      nexthop_rows[i] = {random64(), random64()};
+      nexthop_write(nexthop_row_macro[i], nexthop_row_index[i], nexthop_rows[i]);
+      nexthop_read(nexthop_row_macro[i], nexthop_row_index[i], seen);
+      expect_equal(seen, nexthop_rows[i], "next-hop row rewritten");
+    end
+    for (int i = 0; i < 200; i++)
+      key_push_for_routes(5, vrfs);
+    drain(3000);
+  endtask
+
+  // Parity run, entries with a parity error
+  task automatic test_parity();
+    logic [11:0] vrf = 12'h033;
+    route_t good_route;
+    logic [63:0] bad_addr [2];
+    logic [76:0] good_word;
+    logic [76:0] bad_word [2];
+    logic [127:0] entry;
+    int counts [4];
+    bit bad_bucket [int];
+    logic [63:0] keys[$];
+    int bank_a;
+    int row_a;
+    int bank_b;
+    int row_b;
+    nexthop_rows_make(1);
+    command(OP_COUNTER_READ);
+    for (int tile = 0; tile < 4; tile++)
+      reg_read_expect(ADDR_READ0 + 10'(tile), 32'd0, $sformatf("parity counter of tile %0d after the reset", tile));
+    nexthop_rows_load();
+
+    // A good /32, a corrupt copy beside it, and two corrupt entries alone
+    good_route = '{vrf: vrf, len: 32, addr: random64() & prefix_mask(32), index: nexthop_pool[3]};
+    good_word = key_word(vrf, good_route.addr, 32);
+    candidate_buckets(good_word, bank_a, row_a, bank_b, row_b);
+    entry = entry_bits(good_word, 1'b1, 1'b1, good_route.index, 32);
+    entry_write(bank_a, row_a, 0, entry);
+    entry[91:80] = nexthop_pool[0];
+    entry[99] = 1'b0;
+    entry[99] = ~^entry;
+    entry_write(bank_a, row_a, 1, entry);
+    bad_bucket[bank_a * 256 + row_a] = 1'b1;
+    $display("INFO good /32 and a corrupt copy in bank %0d row %0d", bank_a, row_a);
+    for (int i = 0; i < 2; i++) begin
+      bad_addr[i] = random64() & prefix_mask(32);
+      bad_word[i] = key_word(vrf, bad_addr[i], 32);
+      candidate_buckets(bad_word[i], bank_a, row_a, bank_b, row_b);
+      entry = entry_bits(bad_word[i], 1'b1, 1'b1, nexthop_pool[1], 32);
+      if (i == 0)
+        entry[99] = ~entry[99];
+      else
+        entry[120] = 1'b1;
+      entry_write(bank_b, row_b, 1, entry);
+      bad_bucket[bank_b * 256 + row_b] = 1'b1;
+      $display("INFO corrupt /32 %0d alone in bank %0d row %0d", i, bank_b, row_b);
+    end
+    reference_add(good_route);
+
+    // One kind of key a round, then a mix
+    for (int round = 0; round < 5; round++) begin
+      for (int tile = 0; tile < 4; tile++)
+        counts[tile] = 0;
+      keys.delete();
+      for (int i = 0; i < (round < 4 ? 3 : 30); i++) begin
+        int pick = (round < 4) ? round : random_below(4);
+        logic [63:0] low = random64() & ~prefix_mask(32);
+        keys.push_back(pick == 0 ? good_route.addr | low : pick == 1 ? bad_addr[0] | low
+                       : pick == 2 ? bad_addr[1] | low : random64());
+      end
+
+      // Responses from a bucket with a bad entry, along each key's path
+      foreach (keys[i]) begin
+        int path[6] = '{32, 16, 8, 4, 2, 1};
+        if ((keys[i] & prefix_mask(32)) == good_route.addr)
+          path = '{32, 48, 40, 36, 34, 33};
+        key_push(vrf, keys[i]);
+        foreach (path[step]) begin
+          candidate_buckets(key_word(vrf, keys[i], path[step]), bank_a, row_a, bank_b, row_b);
+          if (bad_bucket.exists(bank_a * 256 + row_a))
+            counts[bank_a / 4]++;
+          if (bad_bucket.exists(bank_b * 256 + row_b))
+            counts[bank_b / 4]++;
+        end
+      end
+      drain(3000);
+      $display("INFO parity round %0d, %0d keys: responses with an error expected per tile %0d %0d %0d %0d",
+               round, keys.size(), counts[0], counts[1], counts[2], counts[3]);
+      command(OP_COUNTER_READ);
+      for (int tile = 0; tile < 4; tile++)
+        reg_read_expect(ADDR_READ0 + 10'(tile), 32'(counts[tile]), $sformatf("parity counter of tile %0d", tile));
+      command(OP_COUNTER_CLEAR);
+      command(OP_COUNTER_READ);
+      for (int tile = 0; tile < 4; tile++)
+        reg_read_expect(ADDR_READ0 + 10'(tile), 32'd0, $sformatf("parity counter of tile %0d after COUNTER_CLEAR", tile));
+    end
+
+    // A core reset zeroes the counters
+    for (int i = 0; i < 10; i++)
+      key_push(vrf, bad_addr[0] | (random64() & ~prefix_mask(32)));
+    drain(1000);
+    core_reset_at(period_ns * 0.3);
+    core_release_at(4, period_ns * 0.3);
+    after_core_reset();
+    command(OP_COUNTER_READ);
+    for (int tile = 0; tile < 4; tile++)
+      reg_read_expect(ADDR_READ0 + 10'(tile), 32'd0, $sformatf("parity counter of tile %0d after rst_n", tile));
+  endtask
+
+  // Edge run, extreme lengths, VRFs and addresses
+  task automatic test_edges();
+    logic [11:0] vrfs[$] = '{12'h000, 12'hFFF};
+    logic [63:0] addrs[4] = '{64'd0, ~64'd0, 64'h8000_0000_0000_0000, 64'h7FFF_FFFF_FFFF_FFFF};
+    nexthop_rows_make(4);
+    routes_clear();
+    foreach (vrfs[v]) begin
+      void'(route_add('{vrf: vrfs[v], len: 1, addr: 64'd0, index: random_nexthop_index()}));
+      void'(route_add('{vrf: vrfs[v], len: 64, addr: 64'd0, index: random_nexthop_index()}));
+      void'(route_add('{vrf: vrfs[v], len: 64, addr: ~64'd0, index: random_nexthop_index()}));
+      void'(route_add('{vrf: vrfs[v], len: 63, addr: ~64'd0, index: random_nexthop_index()}));
+      void'(route_add('{vrf: vrfs[v], len: 2, addr: ~64'd0, index: random_nexthop_index()}));
+      void'(route_add('{vrf: vrfs[v], len: 33, addr: 64'd0, index: random_nexthop_index()}));
+    end
+    void'(route_add('{vrf: 12'hFFF, len: 1, addr: ~64'd0, index: random_nexthop_index()}));
+    void'(route_add('{vrf: 12'h000, len: 64, addr: 64'h8000_0000_0000_0000, index: random_nexthop_index()}));
+    tables_build();
+    tables_reload();
+    foreach (vrfs[v]) begin
+      foreach (addrs[a]) begin
+        lookup_one(vrfs[v], addrs[a]);
+        lookup_one(vrfs[v], addrs[a] ^ 64'd1);
+        lookup_one(vrfs[v], addrs[a] ^ 64'h4000_0000_0000_0000);
+      end
+    end
+    lookup_one(12'h001, 64'd0);
+    lookup_one(12'hFFE, ~64'd0);
+    for (int i = 0; i < 100; i++)
+      key_push_for_routes(30, vrfs);
+    drain(2000);
+  endtask
+
+  task automatic status_idle_expect(string what);
+    logic [31:0] status;
+    reg_read_word(ADDR_STATUS, status);
+    expect_equal(128'(status[1:0]), 128'd0, what);
+  endtask
+
+  // Register run, the map, entry reads, unknown addresses and commands, and clear
+  task automatic test_registers();
+    logic [11:0] vrfs[$] = '{12'h0E0, 12'h0E1};
+    logic [31:0] pattern [4];
+    logic [127:0] seen;
+    logic [127:0] previous;
+    logic [9:0] unknown[7] = '{10'h006, 10'h007, 10'h00C, 10'h00F, 10'h010, 10'h155, 10'h3FF};
+    int hits_before;
+
+    // Staging read-back
+    for (int word = 0; word < 4; word++) begin
+      pattern[word] = 32'(random64());
+      reg_write_word(ADDR_STAGE0 + 10'(word), pattern[word]);
+    end
+    for (int word = 0; word < 4; word++)
+      reg_read_expect(ADDR_STAGE0 + 10'(word), pattern[word], $sformatf("STAGE%0d read-back", word));
+    status_idle_expect("STATUS while idle");
+    reg_read_expect(ADDR_CMD, 32'd0, "CMD read");
+
+    // Unknown addresses read as zero and ignore writes
+    foreach (unknown[i]) begin
+      reg_write_word(unknown[i], 32'(random64()));
+      reg_read_expect(unknown[i], 32'd0, $sformatf("unknown address 0x%03h", unknown[i]));
+    end
+    for (int word = 0; word < 4; word++)
+      reg_read_expect(ADDR_STAGE0 + 10'(word), pattern[word], $sformatf("STAGE%0d after unknown writes", word));
+
+    // Entries written and read back
+    small_table(vrfs, 40, 2);
+    tables_reload();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bit done = 1'b0;
+      for (int row = 0; row < ROWS && !done; row++) begin
+        for (int way = 0; way < WAYS && !done; way++) begin
+          if (slot_full[bank][row][way]) begin
+            entry_read(bank, row, way, seen);
+            expect_equal(seen, slot_entry[bank][row][way], $sformatf("ENTRY_READ bank %0d row %0d way %0d", bank, row, way));
+            done = 1'b1;
+          end
+        end
+      end
+    end
+    for (int i = 0; i < 150; i++)
+      key_push_for_routes(20, vrfs);
+    drain(3000);
+
+    // Commands outside the map complete with no effect
+    read_back(previous);
+    command(4'd0, 5, 17, 1);
+    command(4'd8, 3, 200, 0);
+    command(4'd15, 12, 255, 1);
+    read_back(seen);
+    expect_equal(seen, previous, "read data after unknown commands");
+    for (int i = 0; i < 60; i++)
+      key_push_for_routes(20, vrfs);
+    drain(2000);
+
+    // Clear empties entries and next-hop rows
+    table_clear();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (slot_full[bank][row][0] && bank % 5 == 0) begin
+          entry_read(bank, row, 0, seen);
+          expect_equal(seen, 128'd0, $sformatf("entry bank %0d row %0d after CLEAR", bank, row));
+        end
+      end
+    end
+    nexthop_read(nexthop_row_macro[0], nexthop_row_index[0], seen);
+    expect_equal(seen, 128'd0, "next-hop row after CLEAR");
+    hits_before = results_hit;
+    for (int i = 0; i < 100; i++)
+      key_push_for_routes(0, vrfs);
+    drain(2000);
+    checks++;
+    if (results_hit != hits_before)
+      report_error($sformatf("%0d lookups hit after CLEAR", results_hit - hits_before));
+    status_idle_expect("STATUS while idle after CLEAR");
+  endtask
+
+  // Watchdog
+  task automatic watchdog(real limit_ns);
+    #(limit_ns);
+    fail_now($sformatf("watchdog: run %s still going after %0.0f ns", test_name, limit_ns));
+  endtask
+
+  real limit_ns = 200000.0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    // The workload run loads its table with a faster reg_clk, given here,
+    // to keep the run short. Other runs use the specification's 4.0 ns.
+    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns))
+      reg_period_ns = 4.0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_seed(seed);
+    hash_init();
+    if (hash_rows_a[0] != 12'hDA5 || hash_rows_a[1] != 12'hBAF || hash_rows_b[0] != 12'h21E || hash_rows_b[1] != 12'hDD6)
+      report_error("hash rows differ from the specification's first rows");
+    if (test_name == "workload")
+      limit_ns = 3000000.0;
+    $display("INFO run %s, clk %0.3f ns, reg_clk %0.3f ns, seed %0d", test_name, period_ns, reg_period_ns, seed);
+
+    fork
+      core_clock_loop();
+      reg_clock_loop();
+      watchdog(limit_ns);
+    join_none
+
+    reset_start();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "backpressure": test_backpressure();
+      "bank_conflict": test_bank_conflict();
+      "nexthop": test_nexthop();
+      "parity": test_parity();
+      "edges": test_edges();
+      "registers": test_registers();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
