@@ -90,6 +90,7 @@ module lpm_regs_core (
     wire [2:0]   next_step;
     wire [2:0]   send_step;
     wire [1:0]   read_word;
+    wire         entry_word_done;
     wire [3:0]   acks_so_far;
     integer      index;
 
@@ -122,6 +123,7 @@ module lpm_regs_core (
     assign next_step = step + 3'd1;
     assign send_step = (state == STATE_CFG_WAIT) ? next_step : step;
     assign read_word = step[1:0] - 2'd1;
+    assign entry_word_done = (state == STATE_CFG_WAIT) && cfg_ack_selected && entry_read && (step != 3'd0);
     assign acks_so_far = clear_acks | cfg_ack_q;
 
     // Command engine
@@ -288,14 +290,16 @@ module lpm_regs_core (
         cfg_wdata <= data[32*send_step[1:0] +: 32];
     end
 
-    // Read data
+    // Read data. Each word has its own constant select: a part-select
+    // written at a variable position becomes a shift by a negative amount
+    // in the netlist reading, which some simulators get wrong.
     always @(posedge clk) begin
-        if (state == STATE_CFG_WAIT && cfg_ack_selected && entry_read && step != 3'd0) begin
-            read_data[32*read_word +: 32] <= cfg_rdata_q;
-        end else if (state == STATE_TABLE_WAIT && table_done && operation == NEXTHOP_READ) begin
-            read_data <= table_rdata;
-        end else if (state == STATE_DECODE && operation == COUNTER_READ) begin
-            for (index = 0; index < 4; index = index + 1) begin
+        for (index = 0; index < 4; index = index + 1) begin
+            if (entry_word_done && read_word == index) begin
+                read_data[32*index +: 32] <= cfg_rdata_q;
+            end else if (state == STATE_TABLE_WAIT && table_done && operation == NEXTHOP_READ) begin
+                read_data[32*index +: 32] <= table_rdata[32*index +: 32];
+            end else if (state == STATE_DECODE && operation == COUNTER_READ) begin
                 read_data[32*index +: 32] <= {16'd0, error_count[index]};
             end
         end
