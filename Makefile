@@ -1,0 +1,79 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# Tile flow
+
+TILE_CONFIG  := flow/lpm_tile/config.mk
+TILE_WORK    := $(CURDIR)/build/lpm_tile
+TILE_VARIANT ?= base
+QUEUE_DEPTH  ?= 8
+TILE_STAMPS   = $(TILE_WORK)/stamps/$(TILE_VARIANT)
+TILE_RESULTS  = $(TILE_WORK)/results/asap7/lpm_tile/$(TILE_VARIANT)
+
+ifeq ($(origin TILE_RTL),undefined)
+  TILE_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/lpm_tile.json 2>/dev/null)
+endif
+
+# Flops map to DFFHQN, whose scan twin is SDFH, and never to SLVT.
+# Synthesis maps to LVT alone; timing repair may swap critical cells to SLVT.
+TILE_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *DFF*_SL *DHL*_SL *DLL*_SL
+TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) \
+	NUM_CORES=$(NUM_CORES) QUEUE_DEPTH=$(QUEUE_DEPTH) TILE_RTL="$(abspath $(TILE_RTL))"
+
+TILE_SETTINGS   = $(NUM_CORES) $(QUEUE_DEPTH) $(TILE_DONT_USE) $(TILE_SYNTH_DONT_USE)
+
+# A stage runs again only when the content of its inputs, or the stamp of the
+# stage before it, has changed. Each stamp holds the hash of what made it.
+# $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS targets and settings, $(5) result
+define tile_stage
+.PHONY: tile-$(1)
+tile-$(1): $(if $(2),tile-$(2))
+	@mkdir -p $(TILE_STAMPS)
+	@test -n "$(TILE_RTL)" || { echo "tile-$(1): designs/lpm_tile.json lists no RTL" >&2; exit 1; }
+	@hash=$$$$( { $(if $(2),cat $(TILE_STAMPS)/$(2);) echo '$(TILE_SETTINGS)'; cat $(sort $(3)); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TILE_STAMPS)/$(1) ] && [ -f $(TILE_RESULTS)/$(5) ] && [ "$$$$(cat $(TILE_STAMPS)/$(1))" = "$$$$hash" ]; then \
+		echo "tile-$(1): inputs unchanged"; \
+	else \
+		rm -f $(TILE_STAMPS)/$(1) && $(TILE_ORFS) $(4) && echo $$$$hash > $(TILE_STAMPS)/$(1); \
+	fi
+endef
+
+$(eval $(call tile_stage,synth,,$(TILE_RTL) constraints/lpm_tile_func.sdc $(TILE_CONFIG),"DONT_USE_CELLS=$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
+$(eval $(call tile_stage,floorplan,synth,$(TILE_CONFIG) flow/common/scan.tcl $(addprefix flow/lpm_tile/,floorplan_size.tcl floorplan_scan.tcl pins.tcl macros.tcl pdn.tcl),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-floorplan,2_floorplan.odb))
+$(eval $(call tile_stage,place,floorplan,$(TILE_CONFIG) flow/common/scan.tcl $(addprefix flow/lpm_tile/,place_scan.tcl place_report.tcl),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-place,3_place.odb))
+$(eval $(call tile_stage,cts,place,$(TILE_CONFIG) constraints/lpm_tile_func.sdc flow/lpm_tile/cts_timing.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-cts,4_cts.odb))
+$(eval $(call tile_stage,route,cts,$(TILE_CONFIG),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-route,5_route.odb))
+$(eval $(call tile_stage,final,route,$(TILE_CONFIG),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-finish,6_final.odb))
+
+# Views for the top, each corner in an OpenROAD run of its own
+TILE_ABSTRACT_CORNERS = WC TC BC
+
+.PHONY: tile-abstract
+tile-abstract: tile-final
+	@hash=$$( { cat $(TILE_STAMPS)/final; cat flow/lpm_tile/abstract.tcl constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TILE_STAMPS)/abstract ] && [ -f $(TILE_RESULTS)/lpm_tile.lef ] && [ "$$(cat $(TILE_STAMPS)/abstract)" = "$$hash" ]; then \
+		echo "tile-abstract: inputs unchanged"; \
+	else \
+		rm -f $(TILE_STAMPS)/abstract && \
+		for corner in $(TILE_ABSTRACT_CORNERS); do \
+			$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner TILE_ABSTRACT_CORNER=$$corner || exit 1; \
+		done && echo $$hash > $(TILE_STAMPS)/abstract; \
+	fi
+
+# Placement picture, 480 pixels wide
+TILE_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
+.PHONY: tile-picture
+tile-picture: tile-place
+	$(TILE_ORFS) 3_place.odb.def
+	python3 flow/lpm_tile/picture.py --def $(TILE_RESULTS)/3_place.odb.def --lef $(TILE_PICTURE_LEFS) \
+		--png $(TILE_WORK)/reports/asap7/lpm_tile/$(TILE_VARIANT)/3_place.png --width 480
+
+.PHONY: clean-tile
+clean-tile:
+	rm -rf $(TILE_WORK)
+
+-include flow/lpm_top/lpm_top.mk

@@ -1,0 +1,69 @@
+# lpm_tile on asap7
+
+export DESIGN_NAME     = lpm_tile
+export DESIGN_NICKNAME = lpm_tile
+export PLATFORM        = asap7
+
+export TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR   := $(abspath $(TILE_FLOW_DIR)/../..)
+export COMMON_DIR    := $(PROJECT_DIR)/flow/common
+
+# Sources
+ifeq ($(origin TILE_RTL),undefined)
+  TILE_RTL := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/lpm_tile.json))
+endif
+ifeq ($(strip $(TILE_RTL)),)
+  $(error designs/lpm_tile.json lists no RTL files)
+endif
+export VERILOG_FILES = $(TILE_RTL)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/lpm_tile_func.sdc
+export TILE_SDC      = $(SDC_FILE)
+
+QUEUE_DEPTH ?= 8
+export VERILOG_TOP_PARAMS = QUEUE_DEPTH $(QUEUE_DEPTH)
+
+# Kit views
+export ASAP7_USE_VT    = LVT SLVT
+export CORNER          = WC
+export CORNERS         = WC BC
+RAM_LEF                = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+RAM_LIB                = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(RAM_LEF)
+export ADDITIONAL_LIBS = $(RAM_LIB)
+export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(RAM_LIB)
+export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(RAM_LIB)
+export TC_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(RAM_LIB)
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export SYNTH_HIERARCHICAL     = 0
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(TILE_FLOW_DIR)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan_scan.tcl
+export IO_CONSTRAINTS      = $(TILE_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(TILE_FLOW_DIR)/pdn.tcl
+export TILE_CORE_UTILIZATION = 54
+export TILE_CHANNEL_UM       = 18
+
+# Placement
+export PLACE_DENSITY              = 0.60
+export POST_GLOBAL_PLACE_TCL      = $(TILE_FLOW_DIR)/place_scan.tcl
+export POST_DETAIL_PLACE_TCL      = $(TILE_FLOW_DIR)/place_report.tcl
+export TILE_SCAN_CHAINS           = 4
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_timing.tcl
+export HOLD_SLACK_MARGIN      = 6
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

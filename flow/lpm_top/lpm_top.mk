@@ -1,0 +1,156 @@
+# Top-level flow of lpm_top, checks and CI
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
+TOP_CONFIG  := flow/lpm_top/config.mk
+TOP_WORK    := build/lpm_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/lpm_top/base
+TOP_LOGS    := $(TOP_WORK)/logs/asap7/lpm_top/base
+TILE_VIEWS  ?= $(TOP_WORK)/tile_view
+TILE_WORK   ?= build/lpm_tile
+TILE_PLACED := $(TILE_WORK)/results/asap7/lpm_tile/base
+TILE_LOGS   := $(TILE_WORK)/logs/asap7/lpm_tile/base
+
+# Same Vt plan as the tile: synthesis maps to LVT alone, no flop is SLVT,
+# and no flop lacks a scan twin.
+TOP_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *DFF*_SL *DHL*_SL *DLL*_SL
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_SL
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(TILE_VIEWS)
+
+# Tile views
+# The tile's own abstract is used once the tile flow has written it. Until
+# then the top takes a run-time abstract of the placed tile.
+TILE_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=flow/lpm_top/tile_view.tcl TILE_ABSTRACT=1 \
+	TILE_VIEW_ODB=$(TILE_PLACED)/3_place.odb TILE_VIEW_SDC=constraints/lpm_tile_func.sdc
+
+.PHONY: top-tile-view
+top-tile-view:
+	@mkdir -p $(TILE_VIEWS)
+	@if [ -f $(TILE_VIEWS)/lpm_tile_typ.lib ] && [ ! $(TILE_PLACED)/3_place.odb -nt $(TILE_VIEWS)/lpm_tile_typ.lib ] \
+		&& [ ! $(TILE_PLACED)/lpm_tile.lef -nt $(TILE_VIEWS)/lpm_tile_typ.lib ]; then \
+		echo "top-tile-view: views up to date"; \
+	elif [ -f $(TILE_PLACED)/lpm_tile.lef ] && [ -f $(TILE_PLACED)/lpm_tile_slow.lib ]; then \
+		echo "top-tile-view: the tile's abstract"; \
+		cp $(TILE_PLACED)/lpm_tile.lef $(TILE_PLACED)/lpm_tile_slow.lib $(TILE_PLACED)/lpm_tile_fast.lib $(TILE_PLACED)/lpm_tile_typ.lib $(TILE_VIEWS)/ && \
+		cp $(TILE_PLACED)/6_final.gds $(TILE_VIEWS)/lpm_tile.gds; \
+	elif [ -f $(TILE_PLACED)/3_place.odb ]; then \
+		echo "top-tile-view: run-time abstract of the placed tile"; \
+		$(TILE_VIEW_RUN) TILE_VIEW_CORNER=slow TILE_VIEW_LIBS='$$(WC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_slow && \
+		$(TILE_VIEW_RUN) TILE_VIEW_CORNER=fast TILE_VIEW_LIBS='$$(BC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_fast && \
+		$(TILE_VIEW_RUN) TILE_VIEW_CORNER=typ TILE_VIEW_LIBS='$$(TC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_typ; \
+	else \
+		echo "top-tile-view: no tile abstract and no placed tile in $(TILE_PLACED)" >&2; exit 1; \
+	fi
+
+# Top stages
+# Synthesis runs on its own with the LVT-only list, so that the later stages,
+# which may swap critical cells to SLVT, never redo it with another list. It
+# runs again only when the hash of its inputs changes.
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/lpm_top_func.sdc $(TOP_CONFIG) flow/lpm_top/synth_tiles.tcl
+
+.PHONY: top-synth top-floorplan top-place top-cts
+top-synth:
+	@test -n "$(TOP_RTL)" || { echo "top-synth: design.json lists no RTL" >&2; exit 1; }
+	@mkdir -p $(TOP_WORK)
+	@hash=$$( { echo '$(TOP_SYNTH_DONT_USE)'; cat $(TOP_SYNTH_INPUTS); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TOP_RESULTS)/1_2_yosys.v ] && [ "$$(cat $(TOP_WORK)/synth.hash 2>/dev/null)" = "$$hash" ]; then \
+		echo "top-synth: inputs unchanged"; \
+	else \
+		rm -f $(TOP_WORK)/synth.hash && \
+		$(TOP_ORFS) "DONT_USE_CELLS=$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys && \
+		echo $$hash > $(TOP_WORK)/synth.hash; \
+	fi
+
+top-floorplan: top-synth top-tile-view
+	$(TOP_ORFS) "DONT_USE_CELLS=$(TOP_DONT_USE)" do-1_synth do-floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) "DONT_USE_CELLS=$(TOP_DONT_USE)" do-place
+
+# The tree starts from the placed database as it stands.
+top-cts:
+	$(TOP_ORFS) "DONT_USE_CELLS=$(TOP_DONT_USE)" do-cts
+
+# Own checks
+CHECK_FLOORPLAN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run RUN_SCRIPT=scripts/check_floorplan.tcl
+CHECK_PLACED = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run RUN_SCRIPT=scripts/check_placed.tcl
+
+.PHONY: tile-check top-check top-channels
+tile-check:
+	$(CHECK_PLACED) DESIGN_CONFIG=flow/lpm_tile/config.mk WORK_HOME=$(TILE_WORK) RUN_LOG_NAME_STEM=check_placed
+	$(CHECK_FLOORPLAN) DESIGN_CONFIG=flow/lpm_tile/config.mk WORK_HOME=$(TILE_WORK) RUN_LOG_NAME_STEM=check_floorplan
+
+top-check:
+	$(CHECK_PLACED) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TILE_VIEWS) RUN_LOG_NAME_STEM=check_placed
+	$(CHECK_FLOORPLAN) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TILE_VIEWS) RUN_LOG_NAME_STEM=check_floorplan
+
+top-channels:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/lpm_top/write_floorplan_def.tcl RUN_LOG_NAME_STEM=floorplan_def
+	python3 scripts/channel_tracks.py --tile-lef $(TILE_VIEWS)/lpm_tile.lef --floorplan $(TOP_RESULTS)/2_floorplan.def
+
+# Early sign-off of the constraints
+.PHONY: tile-early top-early
+tile-early:
+	signoff run signoff/lpm_tile.toml --early $(TILE_PLACED)/3_place.odb
+
+top-early:
+	signoff run signoff/lpm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Own checks on their bad inputs
+# Each must fail there, with its own message, not by crashing.
+CASES := tests/cases
+CASE_LOGS := build/checks/cases
+
+.PHONY: check-cases
+check-cases:
+	@mkdir -p $(CASE_LOGS)
+	python3 scripts/channel_tracks.py --tile-lef $(CASES)/channel_tracks/tile.lef \
+		--floorplan $(CASES)/channel_tracks/narrow_channel.def > $(CASE_LOGS)/channel_tracks.log 2>&1; \
+		grep "channel_tracks: FAIL worst channel" $(CASE_LOGS)/channel_tracks.log
+	$(CHECK_PLACED) DESIGN_CONFIG=flow/lpm_tile/config.mk WORK_HOME=$(TILE_WORK) RUN_LOG_NAME_STEM=case_check_placed \
+		CHECK_LOG_DIR=$(CASES)/check_placed > $(CASE_LOGS)/check_placed.log 2>&1; \
+		grep "check_placed: FAIL 1 constraints match nothing" $(CASE_LOGS)/check_placed.log
+	$(CHECK_FLOORPLAN) -f $(CASES)/check_floorplan/tile_routes_m7.mk DESIGN_CONFIG=flow/lpm_tile/config.mk \
+		WORK_HOME=$(TILE_WORK) RUN_LOG_NAME_STEM=case_check_floorplan > $(CASE_LOGS)/check_floorplan.log 2>&1; \
+		grep "check_floorplan: FAIL MAX_ROUTING_LAYER is M7" $(CASE_LOGS)/check_floorplan.log
+
+# Continuous integration
+# The benches, the tile's flow through placement and the top's synthesis run
+# side by side, then the checks on what they built. Every step runs even when
+# another failed, with its log in build/ci, and the count closes the run.
+CI_LOGS   := build/ci
+CI_BUILD  := ci-bench-tile ci-bench-top tile-place top-synth
+CI_CHECKS := tile-check tile-early top-view-early check-cases
+
+.PHONY: ci ci-bench-tile ci-bench-top top-view-early
+ci-bench-tile:
+	signoff run signoff/lpm_tile.toml --only lock,design,bench
+
+ci-bench-top:
+	signoff run signoff/lpm_top.toml --only lock,design,bench
+
+top-view-early: top-tile-view
+	$(MAKE) --no-print-directory top-early
+
+ci-run-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $* NUM_CORES=6 > $(CI_LOGS)/$*.log 2>&1; then \
+		echo passed > $(CI_LOGS)/$*.status; echo "ci: $* passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo failed > $(CI_LOGS)/$*.status; echo "ci: $* FAILED after $$(( $$(date +%s) - start )) s"; \
+		tail -n 30 $(CI_LOGS)/$*.log; \
+	fi
+
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j4 $(addprefix ci-run-,$(CI_BUILD))
+	@$(MAKE) --no-print-directory -j4 $(addprefix ci-run-,$(CI_CHECKS))
+	@passed=$$(grep -l passed $(CI_LOGS)/*.status | wc -l); \
+	failed=$$(grep -l failed $(CI_LOGS)/*.status | wc -l); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_BUILD) $(CI_CHECKS))

@@ -1,0 +1,25 @@
+# Run-time abstract of the placed tile, one corner per run
+
+# The top starts before the tile is routed, so it takes the tile's outline,
+# pins and blockages, and timing from placement with estimated wires. Each
+# corner is written by an OpenROAD run of its own, since a view written with
+# several corners loaded takes the slow corner's clock-to-output.
+set corner $::env(TILE_VIEW_CORNER)
+set view_dir $::env(TILE_VIEWS)
+
+foreach lib $::env(TILE_VIEW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(TILE_VIEW_ODB)
+read_sdc $::env(TILE_VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The tile's arcs must not include the outside driver of its clock port.
+set_drive 0 [all_inputs]
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name lpm_tile_$corner $view_dir/lpm_tile_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/lpm_tile.lef
+}

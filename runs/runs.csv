@@ -1,0 +1,13 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
+tile_synth_q2,lpm_tile,synth,,,,,,1575,10893,428b6ae+,QUEUE_DEPTH 2; standard-cell area; cells include the 8 macros
+tile_synth_q4,lpm_tile,synth,,,,,,2141,14823,428b6ae+,QUEUE_DEPTH 4
+tile_synth_q8,lpm_tile,synth,,,,,,3303,22390,428b6ae+,QUEUE_DEPTH 8; chosen
+tile_floorplan_1,lpm_tile,floorplan,,,,,,,,pre-428b6ae,failed in the scan swap (ODB-0045 swapMaster); flops now replaced by instance
+tile_place_1,lpm_tile,place,-85.2,-33802,-3.2,,,14915,21798,pre-428b6ae,scan_en timed at 1 GHz with slew repair only; WC ideal clocks; hold before repair
+tile_place_2,lpm_tile,place,1.0,0,-3.2,,,14920,21808,pre-428b6ae,setup repair after stitching; CTS then missed setup by 67 ps and hold repair hit RSZ-0060
+tile_place_3,lpm_tile,place,76.7,0,-3.2,,,14902,21695,428b6ae+,scan_en held 0 in func; chains ordered by clock branch; hold margin 6 ps
+tile_place_4,lpm_tile,place,76.7,0,-3.2,,,14902,21695,428b6ae+,final scripts; supply pins connected; tile-check passes
+tile_early_4,lpm_tile,early signoff,,,,,,,21695,428b6ae+,SIGNOFF PARTIAL; lock placement exceptions constrained sdc pass; on tile_place_4
+tile_cts_3,lpm_tile,cts,2.2,0,6.0,,,15047,,428b6ae+,after the post-tree repair; placement parasitics; 2302 hold buffers
+tile_grt_3,lpm_tile,global route,-14.5,-29.5,,0,,15272,,428b6ae+,530 more hold buffers; no hold violation
+tile_drt_3,lpm_tile,detailed route,,,,,18373,,,428b6ae+,stopped in the second iteration after 54 min; DRC is the first iteration's count
