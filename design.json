@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 25,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +reg_period_ns=1.3",

@@ -21,6 +21,14 @@ module lpm_tb;
   localparam int REG_TIMEOUT = 4000;
   localparam int ERROR_LIMIT = 40;
 
+  // Results that may leave while one lookup is in flight, if every
+  // arbiter takes its requesters in turn. Ahead of a key at its transfer
+  // are at most 16 keys in the ingress queue, the 47 other contexts and 16
+  // results in the result queue. While it makes its six or seven probes
+  // and its next-hop read, round-robin picking lets each of the 47 other
+  // contexts finish at most two more lookups of six probes or more.
+  localparam int OVERTAKE_LIMIT = 16 + 47 + 16 + 2 * 47;
+
   // Run settings
   string test_name = "workload";
   real period_ns = 1.0;
@@ -103,6 +111,8 @@ module lpm_tb;
   endfunction
 
   task automatic end_run();
+    $display("INFO longest wait: %0d results left during one lookup (limit %0d), %0d cycles from key to result",
+             overtake_max, OVERTAKE_LIMIT, wait_max);
     $display("INFO run %s: %0d checks, %0d errors, %0d keys taken, %0d lookups answered, %0d dropped by rst_n, %0d register accesses",
              test_name, checks, errors, keys_sent, results_done, lookups_dropped, reg_accesses);
     if (errors == 0)
@@ -112,8 +122,19 @@ module lpm_tb;
     $finish;
   endtask
 
+  // A failing task hands the end of the run to one process and stops
+  // there, so the simulator keeps one copy of the closing code
+  event run_stop;
+  event run_never;
+
   task automatic fail_now(string message);
     report_error(message);
+    -> run_stop;
+    @(run_never);
+  endtask
+
+  task automatic run_stopper();
+    @(run_stop);
     end_run();
   endtask
 
@@ -181,6 +202,10 @@ module lpm_tb;
     next_tag = (next_tag + 1) % 256;
   endfunction
 
+  function automatic void key_push_tag(logic [7:0] tag, logic [11:0] vrf, logic [63:0] addr);
+    key_queue.push_back('{tag: tag, vrf: vrf, addr: addr});
+  endfunction
+
   function automatic void key_push_for_routes(int random_percent_keys, logic [11:0] vrfs[$]);
     if (table_routes.size() == 0 || random_percent(random_percent_keys)) begin
       key_push(vrfs[random_below(vrfs.size())], random64());
@@ -219,6 +244,7 @@ module lpm_tb;
   bit expect_hit [256];
   int expect_len [256];
   logic [31:0] expect_nexthop [256];
+  int sent_results [256];
   int outstanding_count = 0;
   int keys_sent = 0;
   int results_done = 0;
@@ -226,6 +252,8 @@ module lpm_tb;
   int lookups_dropped = 0;
   int latency_max = 0;
   int latency_last = 0;
+  int overtake_max = 0;
+  int wait_max = 0;
   int window_first = -1;
   int window_last = -1;
   longint window_first_edge = 0;
@@ -246,6 +274,7 @@ module lpm_tb;
       expect_hit[tag] = 1'b0;
       expect_len[tag] = 0;
       expect_nexthop[tag] = '0;
+      sent_results[tag] = 0;
     end
     for (int index = 0; index < 4096; index++)
       nexthop_model[index] = '0;
@@ -336,6 +365,7 @@ module lpm_tb;
       expect_hit[key_tag] = best.hit;
       expect_len[key_tag] = best.len;
       expect_nexthop[key_tag] = best.hit ? nexthop_model[best.index] : 32'd0;
+      sent_results[key_tag] = results_done;
       outstanding_count++;
       keys_sent++;
       key_taken = 1'b1;
@@ -358,9 +388,23 @@ module lpm_tb;
       end
       if (res_ready) begin
         checks++;
+        if (res_hit === 1'b0) begin
+          checks++;
+          if (res_len !== 7'd0 || res_nexthop !== 32'd0)
+            report_error($sformatf("miss with tag 0x%02h carries len %0d nexthop 0x%08h", res_tag, res_len, res_nexthop));
+        end
         if (!outstanding[res_tag]) begin
           report_error($sformatf("result with tag 0x%02h taken, but no lookup with that tag is in flight", res_tag));
         end else begin
+          int overtaken = results_done - sent_results[res_tag];
+          checks++;
+          if (overtaken > overtake_max)
+            overtake_max = overtaken;
+          if (int'(edge_index - sent_edge[res_tag]) > wait_max)
+            wait_max = int'(edge_index - sent_edge[res_tag]);
+          if (overtaken > OVERTAKE_LIMIT)
+            report_error($sformatf("tag 0x%02h key %s: %0d results left while it waited, more than %0d",
+                                   res_tag, key_text(sent_vrf[res_tag], sent_addr[res_tag]), overtaken, OVERTAKE_LIMIT));
           if (res_hit !== expect_hit[res_tag] || int'(res_len) != expect_len[res_tag]
               || res_nexthop !== expect_nexthop[res_tag])
             report_error($sformatf("tag 0x%02h key %s: expected hit %0d len %0d nexthop 0x%08h, seen hit %0d len %0d nexthop 0x%08h",
@@ -425,9 +469,37 @@ module lpm_tb;
     end
   end
 
-  // Starts at once when align is clear, else at the next drive point
+  // Accesses run in one process, so the simulator keeps one copy of the
+  // handshake however many places ask for an access
+  bit reg_call_pending = 1'b0;
+  bit reg_call_write = 1'b0;
+  logic [9:0] reg_call_addr = '0;
+  logic [31:0] reg_call_wdata = '0;
+  logic [31:0] reg_call_rdata = '0;
+  bit reg_call_align = 1'b1;
+
   task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input bit align = 1'b1);
+    reg_call_write = write;
+    reg_call_addr = addr;
+    reg_call_wdata = wdata;
+    reg_call_align = align;
+    reg_call_pending = 1'b1;
+    wait (!reg_call_pending);
+    rdata = reg_call_rdata;
+  endtask
+
+  task automatic reg_server();
+    forever begin
+      wait (reg_call_pending);
+      reg_handshake(reg_call_write, reg_call_addr, reg_call_wdata, reg_call_rdata, reg_call_align);
+      reg_call_pending = 1'b0;
+    end
+  endtask
+
+  // Starts at once when align is clear, else at the next drive point
+  task automatic reg_handshake(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
+                               output logic [31:0] rdata, input bit align);
     int waited = 0;
     if (align && $realtime != reg_drive_time)
       reg_step();
@@ -613,6 +685,78 @@ module lpm_tb;
       end
     end
     fail_now("no free slot for an extra entry");
+  endtask
+
+  // Entries in both ways of every bank and rows in every next-hop macro,
+  // written so that a reset or CLEAR can be seen to zero all 36 macros
+  route_t spread_routes [$];
+  int spread_bank [$];
+  int spread_row [$];
+  int spread_way [$];
+
+  task automatic spread_fill(logic [11:0] vrf);
+    routes_clear();
+    slots_clear();
+    nexthop_rows_make(8);
+    spread_routes.delete();
+    spread_bank.delete();
+    spread_row.delete();
+    spread_way.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          route_t route;
+          logic [76:0] word;
+          int bank_a;
+          int row_a;
+          int bank_b;
+          int row_b;
+          int row;
+          do begin
+            route = '{vrf: vrf, len: 32, addr: random64() & prefix_mask(32), index: random_nexthop_index()};
+            word = key_word(vrf, route.addr, 32);
+            candidate_buckets(word, bank_a, row_a, bank_b, row_b);
+            row = (bank_a == bank) ? row_a : row_b;
+          end while ((bank_a != bank && bank_b != bank) || slot_full[bank][row][way] || table_route_words.exists(word));
+          void'(route_add(route));
+          slot_word[bank][row][way] = word;
+          slot_entry[bank][row][way] = entry_bits(word, 1'b1, 1'b1, route.index, 32);
+          slot_full[bank][row][way] = 1'b1;
+          builder_entries++;
+          spread_routes.push_back(route);
+          spread_bank.push_back(bank);
+          spread_row.push_back(row);
+          spread_way.push_back(way);
+        end
+      end
+    end
+    tables_reload();
+    foreach (spread_routes[i])
+      key_push(vrf, spread_routes[i].addr | (random64() & ~prefix_mask(32)));
+    drain(2000);
+  endtask
+
+  // Every spread entry and row reads as zero, and its keys miss
+  task automatic spread_expect_empty(string cause);
+    logic [127:0] seen;
+    int hits_before;
+    foreach (spread_bank[i]) begin
+      entry_read(spread_bank[i], spread_row[i], spread_way[i], seen);
+      expect_equal(seen, 128'd0, $sformatf("entry bank %0d row %0d way %0d after %s",
+                                           spread_bank[i], spread_row[i], spread_way[i], cause));
+    end
+    foreach (nexthop_rows[i]) begin
+      nexthop_read(nexthop_row_macro[i], nexthop_row_index[i], seen);
+      expect_equal(seen, 128'd0, $sformatf("next-hop macro %0d row %0d after %s",
+                                           nexthop_row_macro[i], nexthop_row_index[i], cause));
+    end
+    hits_before = results_hit;
+    foreach (spread_routes[i])
+      key_push(spread_routes[i].vrf, spread_routes[i].addr | (random64() & ~prefix_mask(32)));
+    drain(2000);
+    checks++;
+    if (results_hit != hits_before)
+      report_error($sformatf("%0d lookups on spread entries hit after %s", results_hit - hits_before, cause));
   endtask
 
   // Runs of lookups
@@ -900,6 +1044,13 @@ module lpm_tb;
     for (int i = 0; i < 200; i++)
       key_push_for_routes(15, vrfs);
     drain(3000);
+
+    // The sweep after rst_n zeroes every macro
+    spread_fill(12'h0A4);
+    core_reset_at(period_ns * 0.3);
+    core_release_at(4, period_ns * 0.3);
+    after_core_reset();
+    spread_expect_empty("rst_n");
   endtask
 
   // Asserts reg_rst_n after offset ns and drops any request with it
@@ -1023,84 +1174,153 @@ module lpm_tb;
     $display("INFO %0d of %0d lookups hit", results_hit, results_done);
   endtask
 
-  // A probe at this length reads the target bank
-  function automatic bit path_in_bank(logic [11:0] vrf, logic [63:0] addr, int len, int target);
+  // Scores a probe at this length: 2 when its candidates lie in the target
+  // and partner banks, 1 when one of them lies in the target bank
+  function automatic int path_score(logic [11:0] vrf, logic [63:0] addr, int len, int target, int partner);
     int bank_a;
     int row_a;
     int bank_b;
     int row_b;
     candidate_buckets(key_word(vrf, addr, len), bank_a, row_a, bank_b, row_b);
-    return bank_a == target || bank_b == target;
+    if ((bank_a == target && bank_b == partner) || (bank_a == partner && bank_b == target))
+      return 2;
+    return (bank_a == target || bank_b == target) ? 1 : 0;
   endfunction
 
-  // Bank conflict run, every lane aimed at one bank
-  task automatic test_bank_conflict();
-    int target = 9;
+  // VRF from vrf upwards and upper 32 address bits whose miss path (lengths
+  // 32, 16, 8, 4, 2 and 1) reads the target bank at every probe, and the
+  // partner bank as well wherever the hash allows
+  task automatic miss_path_find(int target, int partner, inout int vrf, output logic [63:0] prefix,
+                                output int paired);
     int levels[6] = '{1, 2, 4, 8, 16, 32};
-    logic [11:0] miss_vrf = '0;
-    logic [63:0] miss_prefix = '0;
-    logic [11:0] hit_vrf = 12'hB01;
-    logic [63:0] hit_prefix = '0;
-    bit found = 1'b0;
-    longint start_cycle;
-    nexthop_rows_make(4);
-
-    // VRF and upper 32 bits whose whole miss path reads the target bank
-    for (int vrf = 16; vrf < 4096 && !found; vrf++) begin
+    while (vrf < 'hB00) begin
       logic [63:0] addr = '0;
       int level = 0;
-      int tries = 0;
-      while (level < 6 && tries < 4000) begin
+      paired = 0;
+      while (level < 6) begin
         int low_bit = 64 - levels[level];
         int high_bit = (level == 0) ? 63 : 63 - levels[level - 1];
-        logic [63:0] candidate = addr;
-        for (int bit_index = low_bit; bit_index <= high_bit; bit_index++)
-          candidate[bit_index] = 1'(random_below(2));
-        tries++;
-        if (path_in_bank(12'(vrf), candidate, levels[level], target)) begin
-          addr = candidate;
-          level++;
-          tries = 0;
-        end else if (tries > 64 && level < 4) begin
-          break;
+        int tries = (high_bit - low_bit < 4) ? 16 << (high_bit - low_bit) : 256;
+        logic [63:0] best = '0;
+        int best_score = 0;
+        for (int attempt = 0; attempt < tries && best_score < 2; attempt++) begin
+          logic [63:0] candidate = addr;
+          int score;
+          for (int bit_index = low_bit; bit_index <= high_bit; bit_index++)
+            candidate[bit_index] = 1'(random_below(2));
+          score = path_score(12'(vrf), candidate, levels[level], target, partner);
+          if (score > best_score) begin
+            best = candidate;
+            best_score = score;
+          end
         end
+        if (best_score == 0)
+          break;
+        addr = best;
+        if (best_score == 2)
+          paired++;
+        level++;
       end
       if (level == 6) begin
-        found = 1'b1;
-        miss_vrf = 12'(vrf);
-        miss_prefix = addr;
+        prefix = addr;
+        return;
+      end
+      vrf++;
+    end
+    fail_now($sformatf("no VRF found whose miss path stays in bank %0d", target));
+  endtask
+
+  // A /32 prefix under vrf that reads the target bank, and the partner if it can
+  task automatic bank_prefix_find(logic [11:0] vrf, int target, int partner, output logic [63:0] prefix);
+    int best_score = 0;
+    for (int attempt = 0; attempt < 4000 && best_score < 2; attempt++) begin
+      logic [63:0] candidate = random64() & prefix_mask(32);
+      int score = path_score(vrf, candidate, 32, target, partner);
+      if (score > best_score) begin
+        prefix = candidate;
+        best_score = score;
       end
     end
-    if (!found)
-      fail_now("no VRF found whose search path stays in one bank");
-    do
-      hit_prefix = random64() & prefix_mask(32);
-    while (!path_in_bank(hit_vrf, hit_prefix, 32, target));
-    $display("INFO bank %0d: miss path under vrf 0x%03h prefix 0x%08h, hit /32 under vrf 0x%03h",
-             target, miss_vrf, miss_prefix[63:32], hit_vrf);
+    if (best_score == 0)
+      fail_now($sformatf("no /32 prefix found in bank %0d", target));
+  endtask
 
-    // A /1 route on the miss path and a /32 with a /40 below it
+  // Bank conflict run: each bank in turn takes the probes of all four lanes
+  // long enough to fill its queue, whatever its depth
+  task automatic test_bank_conflict();
+    int keys_per_bank = 300;
+    int vrf = 16;
+    int miss_vrf [BANKS];
+    logic [63:0] miss_prefix [BANKS];
+    logic [63:0] hit_prefix [BANKS];
+    logic [63:0] marker_prefix [BANKS];
+    logic [63:0] deep_addr [BANKS];
+    nexthop_rows_make(4);
     routes_clear();
-    void'(route_add('{vrf: miss_vrf, len: 1, addr: miss_prefix, index: nexthop_pool[0]}));
-    void'(route_add('{vrf: hit_vrf, len: 32, addr: hit_prefix, index: nexthop_pool[1]}));
-    void'(route_add('{vrf: hit_vrf, len: 40, addr: hit_prefix | (64'h5A << 24), index: nexthop_pool[2]}));
+    for (int target = 0; target < BANKS; target++) begin
+      int partner = target ^ 4;
+      int paired;
+      logic [11:0] hit_vrf = 12'hB00 + 12'(target);
+      logic [11:0] marker_vrf = 12'hC00 + 12'(target);
+      miss_path_find(target, partner, vrf, miss_prefix[target], paired);
+      miss_vrf[target] = vrf;
+      vrf++;
+      bank_prefix_find(hit_vrf, target, partner, hit_prefix[target]);
+      bank_prefix_find(marker_vrf, target, partner, marker_prefix[target]);
+      deep_addr[target] = marker_prefix[target] | (random64() & prefix_mask(48) & ~prefix_mask(32));
+      $display("INFO bank %0d: miss path under vrf 0x%03h prefix 0x%08h, %0d of its 6 probes also in bank %0d",
+               target, miss_vrf[target], miss_prefix[target][63:32], paired, partner);
+
+      // A /1 route ends the miss path in even banks, and odd banks' miss
+      // keys match nothing. The /48 alone leaves a marker with no best match.
+      if (target % 2 == 0)
+        void'(route_add('{vrf: 12'(miss_vrf[target]), len: 1, addr: miss_prefix[target], index: random_nexthop_index()}));
+      void'(route_add('{vrf: hit_vrf, len: 32, addr: hit_prefix[target], index: random_nexthop_index()}));
+      void'(route_add('{vrf: hit_vrf, len: 40, addr: hit_prefix[target] | (64'h5A << 24), index: random_nexthop_index()}));
+      void'(route_add('{vrf: marker_vrf, len: 48, addr: deep_addr[target], index: random_nexthop_index()}));
+    end
     tables_build();
     tables_reload();
 
     ready_percent = 100;
-    start_cycle = core_cycle;
-    for (int i = 0; i < 1200; i++) begin
-      int pick = random_below(10);
-      if (pick < 7)
-        key_push(miss_vrf, miss_prefix | (random64() & ~prefix_mask(32)));
-      else if (pick < 9)
-        key_push(hit_vrf, hit_prefix | (random64() & ~prefix_mask(32)));
-      else
-        key_push(hit_vrf, hit_prefix | (64'h5A << 24) | (random64() & ~prefix_mask(40)));
+    for (int target = 0; target < BANKS; target++) begin
+      longint start_cycle = core_cycle;
+      int hits_before = results_hit;
+      int done_before = results_done;
+      logic [11:0] hit_vrf = 12'hB00 + 12'(target);
+      logic [11:0] marker_vrf = 12'hC00 + 12'(target);
+      for (int i = 0; i < keys_per_bank; i++) begin
+        int pick = random_below(20);
+        logic [63:0] low = random64() & ~prefix_mask(32);
+        if (pick < 12)
+          key_push(12'(miss_vrf[target]), miss_prefix[target] | low);
+        else if (pick < 15)
+          key_push(hit_vrf, hit_prefix[target] | low);
+        else if (pick < 17)
+          key_push(hit_vrf, hit_prefix[target] | (64'h5A << 24) | (low & ~prefix_mask(40)));
+        else if (pick < 19)
+          key_push(marker_vrf, marker_prefix[target] | low);
+        else
+          key_push(marker_vrf, deep_addr[target] | (low & ~prefix_mask(48)));
+      end
+      drain(20 * keys_per_bank);
+      $display("INFO bank %0d: %0d of %0d lookups hit, %0d cycles", target, results_hit - hits_before,
+               results_done - done_before, core_cycle - start_cycle);
     end
-    drain(30000);
-    $display("INFO %0d of %0d lookups hit, %0d cycles", results_hit, results_done, core_cycle - start_cycle);
   endtask
+
+  route_t lone_routes [$];
+
+  function automatic logic [63:0] route_key(route_t route);
+    return route.addr | (random64() & ~prefix_mask(route.len));
+  endfunction
+
+  // Key that follows a route's markers and leaves its path below the deepest
+  function automatic logic [63:0] marker_miss_key(route_t route);
+    length_list_t lengths = marker_lengths(route.len);
+    int deepest = lengths[lengths.size() - 1];
+    return (route.addr & prefix_mask(deepest)) | (random64() & ~prefix_mask(deepest));
+  endfunction
 
   // Next-hop run, rows written whole and read back
   task automatic test_nexthop();
@@ -1137,6 +1357,55 @@ module lpm_tb;
     for (int i = 0; i < 200; i++)
       key_push_for_routes(5, vrfs);
     drain(3000);
+
+    // Row 0 of every macro holds nonzero entries, so a miss that reads a
+    // stale or zero index shows
+    table_clear();
+    nexthop_rows_load();
+    for (int macro = 0; macro < 4; macro++) begin
+      nexthop_write(macro, 0, {random64(), random64()} | {4{32'd1}});
+      nexthop_pool.push_back(12'(macro * 1024));
+    end
+
+    // Lone routes, whose markers carry no best match, and a few short ones
+    routes_clear();
+    lone_routes.delete();
+    for (int i = 0; i < 12; i++) begin
+      int lengths[6] = '{20, 40, 48, 56, 60, 64};
+      route_t route = '{vrf: 12'h0C5, len: lengths[i % 6], addr: random64(), index: random_nexthop_index()};
+      if (route_add(route) >= 0)
+        lone_routes.push_back(route);
+    end
+    for (int i = 0; i < 6; i++)
+      void'(route_add('{vrf: 12'h0C6, len: 4 + random_below(20), addr: random64(), index: random_nexthop_index()}));
+    tables_build();
+    tables_load();
+
+    // Hit then miss on one tag, one at a time
+    for (int i = 0; i < 24; i++) begin
+      key_push_tag(8'hA7, table_routes[i % table_routes.size()].vrf, route_key(table_routes[i % table_routes.size()]));
+      drain(400);
+      if (i % 2 == 0)
+        key_push_tag(8'hA7, 12'h0C5, marker_miss_key(lone_routes[i % lone_routes.size()]));
+      else
+        key_push_tag(8'hA7, 12'h0C7, random64());
+      drain(400);
+    end
+
+    // Bursts of hits, each followed by a burst of misses
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 64; i++) begin
+        route_t route = table_routes[random_below(table_routes.size())];
+        key_push(route.vrf, route_key(route));
+      end
+      for (int i = 0; i < 64; i++) begin
+        if (i % 2 == 0)
+          key_push(12'h0C5, marker_miss_key(lone_routes[random_below(lone_routes.size())]));
+        else
+          key_push(12'h0C7, random64());
+      end
+      drain(3000);
+    end
   endtask
 
   // Parity run, entries with a parity error
@@ -1352,6 +1621,11 @@ module lpm_tb;
     if (results_hit != hits_before)
       report_error($sformatf("%0d lookups hit after CLEAR", results_hit - hits_before));
     status_idle_expect("STATUS while idle after CLEAR");
+
+    // CLEAR zeroes every macro
+    spread_fill(12'h0E2);
+    table_clear();
+    spread_expect_empty("CLEAR");
   endtask
 
   // Watchdog
@@ -1384,24 +1658,103 @@ module lpm_tb;
     fork
       core_clock_loop();
       reg_clock_loop();
+      reg_server();
+      run_stopper();
       watchdog(limit_ns);
     join_none
 
     reset_start();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "reset_core": test_reset_core();
-      "reset_reg": test_reset_reg();
-      "backpressure": test_backpressure();
-      "bank_conflict": test_bank_conflict();
-      "nexthop": test_nexthop();
-      "parity": test_parity();
-      "edges": test_edges();
-      "registers": test_registers();
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
-    end_run();
+    if (test_known.exists(test_name)) begin
+      test_start = 1'b1;
+    end else begin
+      report_error($sformatf("unknown test %s", test_name));
+      end_run();
+    end
+  end
+
+  // Each test runs in a process of its own, which keeps every function the
+  // simulator compiles small enough for the C++ compiler
+  bit test_start = 1'b0;
+  bit test_known [string] = '{"workload": 1'b1, "latency": 1'b1, "reset_core": 1'b1, "reset_reg": 1'b1, "backpressure": 1'b1, "bank_conflict": 1'b1, "nexthop": 1'b1, "parity": 1'b1, "edges": 1'b1, "registers": 1'b1};
+
+  initial begin
+    wait (test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "latency") begin
+      test_latency();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_reg") begin
+      test_reset_reg();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "bank_conflict") begin
+      test_bank_conflict();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "nexthop") begin
+      test_nexthop();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "parity") begin
+      test_parity();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "edges") begin
+      test_edges();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "registers") begin
+      test_registers();
+      end_run();
+    end
   end
 
 endmodule

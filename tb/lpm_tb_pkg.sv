@@ -358,6 +358,17 @@ package lpm_tb_pkg;
           break;
         end
       end
+
+      // The best-match fields mean nothing without the valid flag. Filling
+      // them with a used next-hop index and a length exposes a search that
+      // reads them anyway.
+      if (!best_valid) begin
+        int filler = int'(hash_word(word, 1'b1));
+        best_index = 12'(filler);
+        if (nexthop_pool.size() > 0)
+          best_index = nexthop_pool[filler % nexthop_pool.size()];
+        best_len = 1 + filler % 64;
+      end
       if (!cuckoo_insert(word, entry_bits(word, route_of.exists(word), best_valid, best_index, best_len)))
         return 1'b0;
       builder_entries++;
