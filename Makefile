@@ -77,3 +77,6 @@ clean-tile:
 	rm -rf $(TILE_WORK)
 
 -include flow/lpm_top/lpm_top.mk
+
+include model/model.mk
+include scripts/checks.mk

@@ -155,3 +155,37 @@ wire-only cycles 2 and 5, cycle 4 at about 840 ps with LVT cells, hold at
 the fast corner with buffers, the key and register-port budgets, static IR
 drop at about 1.1 W/mm2 within the 1% and 2% shares, the routing layers,
 and SLVT use under 25%.
+
+Known weaknesses
+----------------
+
+The mutant check (``signoff run signoff/lpm_top.toml --only mutants``,
+commit c20d4de) caught 27 of 30 mutants over all modules and 15 of 20 in
+control logic. These survive, and each still wants a better test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the bench misses it
+   * - ``lpm_context_group`` best-match valid stuck at 1 in the index mask
+     - No bench run shows a difference, and we have not yet found an input
+       sequence that would.
+   * - ``lpm_round_robin`` mask bit inverted in a next-hop macro's arbiter
+     - Only fairness changes. The bench bounds how many results may overtake
+       a waiting lookup, and this mutant stays within the bound.
+   * - ``lpm_ready_picker`` rotation bit inverted
+     - As above, for a lane group's ready picker.
+   * - ``lpm_tile`` configuration capture enable stuck at 1 or inverted (two)
+     - By our reading, the top holds the ``cfg_`` fields stable between
+       operations, so capturing them every cycle gives the same result.
+   * - ``lpm_tile_config`` stage writes not held off during the sweep
+     - The top never sends a stage write while a tile sweeps.
+   * - ``lpm_regs_host`` command field capture enables stuck at 1 (two)
+     - The fields are only used while the command is pending, when the host
+       holds them.
+
+The overflow assertion in ``lpm_bank_queue`` is judged from the first cycle,
+so a simulation started from random register values can stop on it before
+the reset reaches the tile. The sign-off bench starts from zeros and is not
+affected.

@@ -11,3 +11,7 @@ tile_early_4,lpm_tile,early signoff,,,,,,,21695,428b6ae+,SIGNOFF PARTIAL; lock p
 tile_cts_3,lpm_tile,cts,2.2,0,6.0,,,15047,,428b6ae+,after the post-tree repair; placement parasitics; 2302 hold buffers
 tile_grt_3,lpm_tile,global route,-14.5,-29.5,,0,,15272,,428b6ae+,530 more hold buffers; no hold violation
 tile_drt_3,lpm_tile,detailed route,,,,,18373,,,428b6ae+,stopped in the second iteration after 54 min; DRC is the first iteration's count
+top_synth_1,lpm_top,synth,,,,,,12500,50244,428b6ae+,8 contexts per group; tile as a black box
+top_place_1,lpm_top,place,-166.0,-40190,-1.5,,,,51929,428b6ae+,no setup repair before the tree; buffer chain on the arbiter rotation register
+top_cts_1,lpm_top,cts,,,,,,,,428b6ae+,stock tree; tile clock pins at 0.89 to 2.30 ns; repair stuck at -1730 ps; stopped
+top_place_3,lpm_top,place,-8.5,-28.6,-1.2,,,,51644,c20d4de+,setup repair in the detailed-placement hook

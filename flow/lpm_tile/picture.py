@@ -27,7 +27,7 @@ def cell_sizes(lef_files):
 
 
 def kind(master):
-    if master.startswith("fakeram"):
+    if master.startswith(("fakeram", "lpm_")):
         return "macro"
     if re.match(r"(SDF|DFF|DHL|DLL)", master):
         return "flop"

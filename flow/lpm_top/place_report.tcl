@@ -1,3 +1,11 @@
+# Setup repair on placed wires
+# Synthesis leaves long buffer chains on the arbiter's rotation register and
+# on the scan enable, and the clock tree step repairs only after the tree.
+estimate_parasitics -placement
+repair_timing -setup -verbose
+detailed_placement
+check_placement
+
 # Supplies of the cells that placement added
 global_connect
 
