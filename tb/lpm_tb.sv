@@ -1307,6 +1307,78 @@ module lpm_tb;
       $display("INFO bank %0d: %0d of %0d lookups hit, %0d cycles", target, results_hit - hits_before,
                results_done - done_before, core_cycle - start_cycle);
     end
+    deep_queue_hits();
+  endtask
+
+
+  // A /62 under vrf whose five probes, all hits on it or its markers, each
+  // read the target bank. The path stops at /62 because the probes at /63
+  // and /64 seldom share the bank of the probe before them.
+  task automatic hit_path_find(int target, logic [11:0] vrf, output logic [63:0] addr);
+    int levels[5] = '{32, 48, 56, 60, 62};
+    for (int restart = 0; restart < 4000; restart++) begin
+      logic [63:0] path = '0;
+      int level = 0;
+      while (level < 5) begin
+        int low_bit = 64 - levels[level];
+        int high_bit = (level == 0) ? 63 : 63 - levels[level - 1];
+        int width = high_bit - low_bit + 1;
+        int tries = (width < 6) ? 4 << width : 256;
+        bit found = 1'b0;
+        for (int attempt = 0; attempt < tries && !found; attempt++) begin
+          logic [63:0] candidate = path;
+          for (int bit_index = low_bit; bit_index <= high_bit; bit_index++)
+            candidate[bit_index] = 1'(random_below(2));
+          if (path_score(vrf, candidate, levels[level], target, target) > 0) begin
+            path = candidate;
+            found = 1'b1;
+          end
+        end
+        if (!found)
+          break;
+        level++;
+      end
+      if (level == 5) begin
+        addr = path;
+        return;
+      end
+    end
+    fail_now($sformatf("no /62 found whose path stays in bank %0d", target));
+  endtask
+
+  // Deep queues of distinct hit probes: every probe of these keys reads one
+  // bank and hits, so a queue slot that changes a key word turns a hit
+  // into a miss or another route's result
+  task automatic deep_queue_hits();
+    int chains = 4;
+    int keys_per_bank = 120;
+    logic [63:0] chain_addr [BANKS][4];
+    table_clear();
+    routes_clear();
+    for (int target = 0; target < BANKS; target++) begin
+      logic [11:0] vrf = 12'hD00 + 12'(target);
+      for (int chain = 0; chain < chains; chain++) begin
+        hit_path_find(target, vrf, chain_addr[target][chain]);
+        void'(route_add('{vrf: vrf, len: 62, addr: chain_addr[target][chain], index: random_nexthop_index()}));
+      end
+    end
+    tables_build();
+    tables_reload();
+
+    for (int target = 0; target < BANKS; target++) begin
+      longint start_cycle = core_cycle;
+      int hits_before = results_hit;
+      logic [11:0] vrf = 12'hD00 + 12'(target);
+      for (int i = 0; i < keys_per_bank; i++) begin
+        logic [63:0] addr = chain_addr[target][random_below(chains)] | 64'(random_below(4));
+        if (random_percent(20))
+          addr ^= 64'(4) << random_below(2);
+        key_push(vrf, addr);
+      end
+      drain(20 * keys_per_bank);
+      $display("INFO deep queue bank %0d: %0d of %0d lookups hit, %0d cycles", target, results_hit - hits_before,
+               keys_per_bank, core_cycle - start_cycle);
+    end
   endtask
 
   route_t lone_routes [$];
@@ -1504,6 +1576,112 @@ module lpm_tb;
     command(OP_COUNTER_READ);
     for (int tile = 0; tile < 4; tile++)
       reg_read_expect(ADDR_READ0 + 10'(tile), 32'd0, $sformatf("parity counter of tile %0d after rst_n", tile));
+    parity_every_bank();
+  endtask
+
+  // Corrupt entries in both ways of every bank of every tile, each beside a
+  // good entry where one shares its bucket, so that a broken check in any
+  // bank shows as a hit or as a count
+  task automatic parity_every_bank();
+    logic [11:0] vrf = 12'h035;
+    bit bad_bucket [int];
+    logic [63:0] keys [$];
+    int counts [4];
+    int bank_a;
+    int row_a;
+    int bank_b;
+    int row_b;
+    int good_count = 0;
+    nexthop_rows_load();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        logic [63:0] addr;
+        logic [76:0] word;
+        logic [127:0] entry;
+        logic [127:0] seen;
+        int row;
+        int kind = (2 * bank + way) % 4;
+        int flip;
+        do begin
+          addr = random64() & prefix_mask(32);
+          word = key_word(vrf, addr, 32);
+          candidate_buckets(word, bank_a, row_a, bank_b, row_b);
+          row = (bank_a == bank) ? row_a : row_b;
+        end while ((bank_a != bank && bank_b != bank) || bad_bucket.exists(bank * 256 + row));
+        entry = entry_bits(word, 1'b1, 1'b1, nexthop_pool[(bank + way) % 4], 32);
+        if (kind == 0)
+          flip = 99;
+        else if (kind == 1)
+          flip = 100 + random_below(28);
+        else if (kind == 2)
+          flip = 80 + random_below(19);
+        else
+          flip = 1;
+        entry[flip] = ~entry[flip];
+        entry_write(bank, row, way, entry);
+        entry_read(bank, row, way, seen);
+        expect_equal(seen, entry, $sformatf("ENTRY_READ of the corrupt entry in bank %0d row %0d way %0d", bank, row, way));
+        bad_bucket[bank * 256 + row] = 1'b1;
+        keys.push_back(addr | (random64() & ~prefix_mask(32)));
+        keys.push_back(addr | (random64() & ~prefix_mask(32)));
+
+        // A good /32 in the other way of the same bucket
+        for (int attempt = 0; attempt < 30000; attempt++) begin
+          logic [63:0] good_addr = random64() & prefix_mask(32);
+          logic [76:0] good_word = key_word(vrf, good_addr, 32);
+          candidate_buckets(good_word, bank_a, row_a, bank_b, row_b);
+          if ((bank_a == bank && row_a == row) || (bank_b == bank && row_b == row)) begin
+            route_t route = '{vrf: vrf, len: 32, addr: good_addr, index: nexthop_pool[(bank + way + 1) % 4]};
+            entry_write(bank, row, 1 - way, entry_bits(good_word, 1'b1, 1'b1, route.index, 32));
+            reference_add(route);
+            keys.push_back(good_addr | (random64() & ~prefix_mask(32)));
+            keys.push_back(good_addr | (random64() & ~prefix_mask(32)));
+            good_count++;
+            break;
+          end
+        end
+      end
+    end
+    for (int i = 0; i < 16; i++)
+      keys.push_back(random64());
+    $display("INFO parity: corrupt entries in both ways of all %0d banks, %0d good entries beside them", BANKS, good_count);
+
+    // Two rounds, the counters cleared between them
+    for (int round = 0; round < 2; round++) begin
+      int hits_before = results_hit;
+      int hits_expected = 0;
+      for (int tile = 0; tile < 4; tile++)
+        counts[tile] = 0;
+      foreach (keys[i]) begin
+        int path[6] = '{32, 16, 8, 4, 2, 1};
+        match_t best = reference_match(vrf, keys[i]);
+        if (best.hit) begin
+          path = '{32, 48, 40, 36, 34, 33};
+          hits_expected++;
+        end
+        key_push(vrf, keys[i]);
+        foreach (path[step]) begin
+          candidate_buckets(key_word(vrf, keys[i], path[step]), bank_a, row_a, bank_b, row_b);
+          if (bad_bucket.exists(bank_a * 256 + row_a))
+            counts[bank_a / 4]++;
+          if (bad_bucket.exists(bank_b * 256 + row_b))
+            counts[bank_b / 4]++;
+        end
+      end
+      drain(4000);
+      checks++;
+      if (results_hit - hits_before != hits_expected)
+        report_error($sformatf("parity every bank: %0d hits, expected %0d", results_hit - hits_before, hits_expected));
+      $display("INFO parity every bank, round %0d, %0d keys: responses with an error expected per tile %0d %0d %0d %0d",
+               round, keys.size(), counts[0], counts[1], counts[2], counts[3]);
+      command(OP_COUNTER_READ);
+      for (int tile = 0; tile < 4; tile++)
+        reg_read_expect(ADDR_READ0 + 10'(tile), 32'(counts[tile]), $sformatf("parity counter of tile %0d, every bank", tile));
+      command(OP_COUNTER_CLEAR);
+      command(OP_COUNTER_READ);
+      for (int tile = 0; tile < 4; tile++)
+        reg_read_expect(ADDR_READ0 + 10'(tile), 32'd0, $sformatf("parity counter of tile %0d after COUNTER_CLEAR, every bank", tile));
+    end
   endtask
 
   // Edge run, extreme lengths, VRFs and addresses
@@ -1542,6 +1720,72 @@ module lpm_tb;
     logic [31:0] status;
     reg_read_word(ADDR_STATUS, status);
     expect_equal(128'(status[1:0]), 128'd0, what);
+  endtask
+
+  // Entries in both ways of every bank of every tile, in rows with row bit 4
+  // clear and set, read back with every bit both 0 and 1; then a CLEAR
+  // empties them all and every tile takes an entry command after it
+  task automatic entry_read_every_bank();
+    logic [127:0] pattern [BANKS][WAYS][2];
+    int pattern_row [BANKS][WAYS][2];
+    logic [127:0] seen;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        logic [127:0] data = {random64(), random64()};
+        int row = random_below(256);
+        for (int copy = 0; copy < 2; copy++) begin
+          pattern[bank][way][copy] = copy == 0 ? data : ~data;
+          pattern_row[bank][way][copy] = copy == 0 ? (row & 8'hEF) : (row | 8'h10);
+          entry_write(bank, pattern_row[bank][way][copy], way, pattern[bank][way][copy]);
+        end
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          entry_read(bank, pattern_row[bank][way][copy], way, seen);
+          expect_equal(seen, pattern[bank][way][copy], $sformatf("ENTRY_READ pattern bank %0d row %0d way %0d",
+                                                                  bank, pattern_row[bank][way][copy], way));
+        end
+      end
+    end
+
+    // Unused codes aimed at pattern entries leave entries, staging and read data
+    for (int code = 8; code <= 16; code++) begin
+      int bank = random_below(BANKS);
+      int way = random_below(WAYS);
+      int copy = random_below(2);
+      logic [127:0] previous;
+      read_back(previous);
+      command(4'(code), bank, pattern_row[bank][way][copy], way);
+      read_back(seen);
+      expect_equal(seen, previous, $sformatf("read data after command code %0d", code % 16));
+      for (int word = 0; word < 4; word++)
+        reg_read_expect(ADDR_STAGE0 + 10'(word), staged[word], $sformatf("STAGE%0d after command code %0d", word, code % 16));
+      entry_read(bank, pattern_row[bank][way][copy], way, seen);
+      expect_equal(seen, pattern[bank][way][copy], $sformatf("pattern bank %0d way %0d after command code %0d",
+                                                              bank, way, code % 16));
+    end
+
+    table_clear();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          entry_read(bank, pattern_row[bank][way][copy], way, seen);
+          expect_equal(seen, 128'd0, $sformatf("pattern bank %0d row %0d way %0d after CLEAR",
+                                               bank, pattern_row[bank][way][copy], way));
+        end
+      end
+    end
+    for (int tile = 0; tile < 4; tile++) begin
+      int bank = 4 * tile + random_below(4);
+      int row = random_below(256);
+      logic [127:0] data = {random64(), random64()};
+      entry_write(bank, row, tile % 2, data);
+      entry_read(bank, row, tile % 2, seen);
+      expect_equal(seen, data, $sformatf("entry written in tile %0d after CLEAR", tile));
+    end
+    status_idle_expect("STATUS while idle after the pattern CLEAR");
   endtask
 
   // Register run, the map, entry reads, unknown addresses and commands, and clear
@@ -1626,6 +1870,7 @@ module lpm_tb;
     spread_fill(12'h0E2);
     table_clear();
     spread_expect_empty("CLEAR");
+    entry_read_every_bank();
   endtask
 
   // Watchdog
