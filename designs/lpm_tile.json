@@ -49,8 +49,19 @@
     ],
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +reg_period_ns=1.3",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=backpressure",
+      "+test=bank_conflict",
+      "+test=nexthop",
+      "+test=parity",
+      "+test=edges",
+      "+test=registers"
+    ],
+    "seconds": 35,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -185,6 +185,13 @@ control logic. These survive, and each still wants a better test.
      - The fields are only used while the command is pending, when the host
        holds them.
 
+The tile's own draw (``signoff run signoff/lpm_tile.toml --only mutants``,
+commit 6501506 with the tile's bench running all ten runs) caught 28 of 30
+and 14 of 20. Its survivors are a clear sequencing register held on, the
+clear-start guard, clock-gate enables of single queue slots held open
+(these change only when registers load, and so only power), and the tile's
+configuration capture enables.
+
 The overflow assertion in ``lpm_bank_queue`` is judged from the first cycle,
 so a simulation started from random register values can stop on it before
 the reset reaches the tile. The sign-off bench starts from zeros and is not
