@@ -188,9 +188,9 @@ control logic. These survive, and each still wants a better test.
 The tile's own draw (``signoff run signoff/lpm_tile.toml --only mutants``,
 commit 6501506 with the tile's bench running all ten runs) caught 28 of 30
 and 14 of 20. Its survivors are a clear sequencing register held on, the
-clear-start guard, clock-gate enables of single queue slots held open
-(these change only when registers load, and so only power), and the tile's
-configuration capture enables.
+clear-start guard, clock-gate enables of single queue slots held open, and the tile's
+configuration capture enables. No bench run shows them yet, and we have
+not shown whether the held-open gates change more than power.
 
 The overflow assertion in ``lpm_bank_queue`` is judged from the first cycle,
 so a simulation started from random register values can stop on it before
