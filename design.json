@@ -17,6 +17,7 @@
     "rtl/lpm_ingress.v",
     "rtl/lpm_lane.v",
     "rtl/lpm_round_robin.v",
+    "rtl/lpm_drain.v",
     "rtl/lpm_nexthop.v",
     "rtl/lpm_sync.v",
     "rtl/lpm_regs_core.v",

@@ -15,9 +15,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Scan enable held low. Shift is timed in its own mode, and the scan paths'
-# hold checks stay in this one.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable
+# Sign-off holds scan_en low in this mode, and times shift in its own. The
+# flow leaves it free, so that repair buffers its tree and also sees the
+# shift paths' hold, but does not time scan_en itself, as no sign-off mode
+# does.
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::env(TILE_ABSTRACT)]} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_false_path -from [get_ports scan_en]
+}
 
 # Port drive and load
 set data_inputs [all_inputs -no_clocks]

@@ -5,7 +5,9 @@ The plan was reviewed before any design work, against the requirements
 alone. Every fault below was shown with a concrete case, worked step by step
 or by arithmetic, and the plan was fixed as stated before the RTL was
 written. Each row names the test or run that covers it. A later change to
-the architecture is reviewed the same way and adds its rows here.
+the architecture is reviewed the same way and adds its rows here. Rows R13
+to R16 come from a second reading of the plan against the requirements,
+after the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +53,10 @@ the architecture is reviewed the same way and adds its rows here.
        reset stays high to that edge, and the sender sees a transfer that
        the core in reset drops.
      - serious
-     - ``key_ready``, ``res_valid`` and ``reg_ack`` are ANDed with their
-       domain's reset synchronizer output, which asserts asynchronously.
+     - ``key_ready``, ``res_valid`` and ``reg_ack`` are ANDed with a
+       register of their domain that closes one cycle before the logic
+       behind them enters reset (changed by R14; the first fix ANDed the
+       asynchronously asserted synchronizer output).
      - ``+test=reset_core`` and ``+test=reset_reg`` assert each reset alone
        in mid-traffic at several phases, check that no handshake completes
        during it, and make an access in the first cycle after it.
@@ -144,6 +148,62 @@ the architecture is reviewed the same way and adds its rows here.
        chosen depth is recorded with its measured throughput and area.
      - First synthesis of ``lpm_tile`` at depths 2, 4 and 8, and
        ``make model`` at the chosen depth.
+   * - R13
+     - A register-port reset while a table write is on its way to the core.
+       If the reset opened the staging registers' clock gates, the
+       unreset staging flops would load whatever ``reg_wdata`` carries
+       during the reset, and the core would write a mixed entry that still
+       passes parity.
+     - serious
+     - Already held: the staging gates take a constant 0 for reset and
+       open only on a staging write. The command fields are loaded only
+       when a command is taken. The specification now says so.
+     - ``+test=reset_reg`` pulses ``reg_rst_n`` during an ``ENTRY_WRITE``
+       with ``reg_wdata`` and ``reg_addr`` changing every cycle, then reads
+       the entry and the staging words back and looks the entry up.
+   * - R14
+     - The handshake outputs were ANDed with the asynchronously asserted
+       reset synchronizer, so a reset made ``key_ready``, ``res_valid`` or
+       ``reg_ack`` fall at any point of the cycle. A neighbour that is not
+       reset samples them inside its setup window for about half of all
+       assertion times, and can advance one of its registers and not
+       another. Timing analysis does not check that path.
+     - serious
+     - Both synchronizers now take assertion through their two stages as
+       well. A register after each closes the handshake outputs at a clock
+       edge, and the logic behind them enters reset one cycle later, so a
+       transfer on that edge is taken by running logic and then handled as
+       any transfer in flight. Resets must be held four cycles.
+     - ``+test=reset_phase`` asserts each reset alone at many phases of the
+       cycle with both ports busy and checks that the handshake outputs move
+       only at their clock's edges and no result is lost twice or invented.
+   * - R15
+     - A register-port reset during a ``CLEAR``, with a request held from
+       the first ``reg_clk`` cycle after the reset. If the busy
+       synchronizer were reset to idle, the request would be accepted while
+       the core still runs the ``CLEAR``, and the ``CLEAR``'s acknowledge
+       would be taken for it.
+     - serious
+     - Already held: the busy and acknowledge synchronizers have no reset
+       and keep following the core through the reset, and the register side
+       waits for three idle samples in a row before it takes anything.
+     - ``+test=reset_reg`` holds an ``ENTRY_WRITE`` from the first cycle
+       after a reset during a ``CLEAR``, and checks that its acknowledge
+       comes after the ``CLEAR`` ends and that the entry was written.
+   * - R16
+     - A finished lookup waits for a result slot, with no upper bound while
+       ``res_ready`` is low, before it reads its next-hop entry. Software
+       that removes a route and rewrites its next-hop index meanwhile makes
+       the lookup return the old route's length with the new next hop.
+       No software delay is safe.
+     - serious
+     - New ``CMD`` code 8, ``DRAIN``: the core records its busy contexts
+       and acknowledges once each has read its next-hop entry. Software
+       issues it between removing the last reference to an index and
+       rewriting the index.
+     - ``+test=drain`` holds ``res_ready`` low with lookups waiting, removes
+       the route, checks that ``DRAIN`` is not acknowledged until the
+       lookups have read their next hop, then reuses the index.
 
 The review also worked through these points and found no fault: the search
 on an example with routes at /8, /16, /24 and /40, six probes on 63 of the

@@ -239,6 +239,7 @@ code   operation             effect
 5      ``CLEAR``             zero every entry and next-hop row
 6      ``COUNTER_READ``      parity error counters to ``READ0..3``
 7      ``COUNTER_CLEAR``     zero the parity error counters
+8      ``DRAIN``             wait for the lookups in flight to read their next hop
 =====  ====================  ===================================================
 
 Other codes complete with no effect. ``READn[15:0]`` after
@@ -270,19 +271,38 @@ The following races have a defined outcome or a free order:
   and the other waits in its context. The order is free.
 * Two results ready together: they leave in any order.
 
+A finished lookup reads its next-hop entry only when its result has a free
+slot, and ``res_ready`` may hold it back for any time. A ``DRAIN`` is
+acknowledged once every lookup that was in flight when the core took the
+command (in a context, or finished and waiting for its next-hop read) has
+read its next-hop entry. Lookups that start after it are not waited for.
+To reuse a next-hop index, software removes every entry that refers to it,
+issues ``DRAIN``, and only then rewrites the index. A lookup then returns
+either the old route's next hop or one of the new table, never the new
+next hop with the old route's length.
+
 Resets
 ------
+
+Each reset pin goes through a two-stage synchronizer in its own domain,
+for assertion as well as release, and must be held low for at least four
+cycles of its clock, with the clock running. In the third cycle after the
+pin falls, the domain's handshake outputs (``key_ready`` and ``res_valid``,
+or ``reg_ack``) fall from clocked registers, so a neighbour sees them fall
+at a clock edge like any other output, never between edges. The logic
+behind them enters reset one cycle later. A transfer that completed on the
+edge before they fell was taken while that logic ran, and is then handled
+as any other transfer in flight when the reset arrives.
 
 ``rst_n`` alone drops every lookup in flight and every result not yet
 taken, zeroes the parity counters and starts a sweep that writes zeros to
 every row of all 36 macros, which takes 256 cycles after the reset ends.
-``key_ready`` and ``res_valid`` fall as soon as ``rst_n`` is asserted, and
 ``key_ready`` stays low until the sweep ends. A ``CMD`` write that is
 pending or arrives meanwhile waits until the sweep ends and is then
 carried out. Register-port accesses to the staging registers go on.
 
-``reg_rst_n`` alone drops the handshake: ``reg_ack`` falls as soon as the
-reset is asserted and no access completes during it. A command that has
+``reg_rst_n`` alone drops the handshake: ``reg_ack`` falls as described
+above and no access completes during the reset. A command that has
 already reached the core still completes in the core, and its
 acknowledge is lost. After the reset ends the register side accepts no
 request until the core is idle, and a request held from the first cycle

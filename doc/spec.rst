@@ -234,27 +234,37 @@ tile and top registers together.
 the register-port side of the register block. It is asynchronous to
 ``clk``, and every crossing goes through a synchronizer wrapper.
 
-Each reset goes through a two-stage synchronizer in its own domain, which
-asserts asynchronously and releases synchronously. Every other register
-with a reset resets synchronously, because the kit's scan flops have no
-asynchronous reset. The core reset reaches each tile through one pipeline register, so
-a tile sees a plain synchronous reset.
+Each reset goes through a two-stage synchronizer in its own domain, for
+assertion as well as release, so that nothing in the design changes between
+clock edges. A register in each domain follows the synchronizer and opens
+that domain's handshake outputs: ``key_ready`` and ``res_valid`` are ANDed
+with the core's, and ``reg_ack`` with the register port's. The logic behind
+them takes its reset from one more register, so the outputs fall at a clock
+edge one cycle before that logic enters reset, and a transfer on that edge
+is taken by logic that still runs. Every register with a reset resets
+synchronously, because the kit's scan flops have no asynchronous reset. The
+core reset reaches each tile through one pipeline register, so a tile sees
+a plain synchronous reset.
 
-``key_ready``, ``res_valid`` and ``reg_ack`` are each ANDed with their
-domain's synchronizer output. A handshake output would otherwise stay
-high until the next edge after its reset is asserted, and the sender
-would see a transfer that the logic in reset drops. What a reset of one
-domain alone does is given in the *Nausori-LPM interface*, section
-"Resets". After a register-port reset the register side starts nothing
-until the core's busy level has fallen and its acknowledge is low. This
-keeps the acknowledge of a command issued before the reset from being
-taken for a new one.
+An earlier plan asserted the synchronizers asynchronously and ANDed their
+outputs into the handshake outputs, so that these fell as soon as a reset
+pin fell. A neighbour that is not being reset then saw them fall at any
+point of its cycle, inside its setup window for about half of all assertion
+times, and no timing check covers that path. What a reset of one domain
+alone does is given in the *Nausori-LPM interface*, section "Resets". After
+a register-port reset the register side starts nothing until the core's
+busy level has fallen and its acknowledge is low. The busy synchronizer has
+no reset, so it goes on showing the core busy through the reset. This keeps
+the acknowledge of a command issued before the reset from being taken for a
+new one.
 
 Clock gates sit on the context store, the bank queues and the staging
 registers, each behind the clock-gate wrapper. The wrapper ORs its
 domain's reset into the enable, so that a gated register still takes its
 synchronous reset. Without this, a context that powers up busy would never
-be freed.
+be freed. The staging registers have no reset, so their gates take a
+constant 0 for reset and open only on a write: a register-port reset during
+a command leaves the staged entry as software wrote it.
 
 Modes
 ~~~~~
@@ -500,6 +510,9 @@ run                       what it checks
 ``+test=parity``          entries with bad parity miss, counters read and cleared
 ``+test=edges``           /1 and /64, VRF 0 and 4095, all-zero and all-ones addresses
 ``+test=registers``       staging read-back, ``STATUS``, unknown addresses, ``CLEAR``
+``+test=reset_phase``     each reset alone at every phase of the other clock, handshakes
+                          fall only at clock edges and no transfer is lost or doubled
+``+test=drain``           ``DRAIN`` with results held back, next-hop index reused after it
 ========================  ================================================================
 
 The workload run prints the cycles per lookup and the latency run the

@@ -36,7 +36,9 @@ module lpm_context_group #(
     output wire          done_hit,
     output wire [6:0]    done_len,
     output wire [11:0]   done_index,
-    output wire          busy
+    output wire          busy,
+    output wire [CONTEXTS-1:0] context_busy,
+    output wire [CONTEXTS-1:0] context_done
 );
 
     // Responses for this group
@@ -296,5 +298,7 @@ module lpm_context_group #(
     assign done_len = done_len_q;
     assign done_index = done_index_q;
     assign busy = ~&free | done_valid_q;
+    assign context_busy = ~free;
+    assign context_done = done_pick;
 
 endmodule

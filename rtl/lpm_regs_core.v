@@ -44,7 +44,10 @@ module lpm_regs_core (
     input  wire         table_done,
     input  wire [127:0] table_rdata,
     output reg          table_clear,
-    input  wire         table_sweeping
+    input  wire         table_sweeping,
+
+    output wire         drain_start,
+    input  wire         drain_busy
 );
 
     localparam ENTRY_WRITE   = 4'd1;
@@ -54,6 +57,7 @@ module lpm_regs_core (
     localparam CLEAR         = 4'd5;
     localparam COUNTER_READ  = 4'd6;
     localparam COUNTER_CLEAR = 4'd7;
+    localparam DRAIN         = 4'd8;
 
     localparam OP_STAGE_WRITE = 3'd0;
     localparam OP_ENTRY_WRITE = 3'd1;
@@ -70,6 +74,7 @@ module lpm_regs_core (
     localparam STATE_CLEAR_WAIT  = 4'd6;
     localparam STATE_CLEAR_RUN   = 4'd7;
     localparam STATE_ACKNOWLEDGE = 4'd8;
+    localparam STATE_DRAIN_WAIT  = 4'd9;
 
     wire         request_seen;
     reg  [3:0]   state;
@@ -174,6 +179,9 @@ module lpm_regs_core (
                             core_sweeping <= 1'b1;
                             state <= STATE_CLEAR_WAIT;
                         end
+                        DRAIN: begin
+                            state <= STATE_DRAIN_WAIT;
+                        end
                         default: begin
                             command_acknowledge <= 1'b1;
                             state <= STATE_ACKNOWLEDGE;
@@ -203,6 +211,13 @@ module lpm_regs_core (
 
                 STATE_TABLE_WAIT: begin
                     if (table_done) begin
+                        command_acknowledge <= 1'b1;
+                        state <= STATE_ACKNOWLEDGE;
+                    end
+                end
+
+                STATE_DRAIN_WAIT: begin
+                    if (!drain_busy) begin
                         command_acknowledge <= 1'b1;
                         state <= STATE_ACKNOWLEDGE;
                     end
@@ -304,6 +319,9 @@ module lpm_regs_core (
             end
         end
     end
+
+    // The drain tracker records the busy contexts in this cycle
+    assign drain_start = (state == STATE_DECODE) && (operation == DRAIN);
 
     // Next-hop row access
     assign table_write = (operation == NEXTHOP_WRITE);

@@ -37,6 +37,8 @@ module lpm_search #(
     output wire [3:0]    done_hit,
     output wire [27:0]   done_len,
     output wire [47:0]   done_index,
+    output wire [4*CONTEXTS_PER_GROUP-1:0] context_busy,
+    output wire [4*CONTEXTS_PER_GROUP-1:0] context_done,
     output wire          idle
 );
 
@@ -164,7 +166,9 @@ module lpm_search #(
                 .done_hit      (done_hit[l]),
                 .done_len      (done_len[7*l +: 7]),
                 .done_index    (done_index[12*l +: 12]),
-                .busy          (group_busy[l])
+                .busy          (group_busy[l]),
+                .context_busy  (context_busy[CONTEXTS_PER_GROUP*l +: CONTEXTS_PER_GROUP]),
+                .context_done  (context_done[CONTEXTS_PER_GROUP*l +: CONTEXTS_PER_GROUP])
             );
         end
     endgenerate

@@ -37,8 +37,11 @@ module lpm_top (
     localparam CONTEXTS_PER_GROUP = 8;
 
     wire         core_reset_n;
+    reg          core_open;
     reg          core_reset;
     wire         reg_reset_n;
+    reg          reg_open;
+    reg          reg_reset;
     reg  [3:0]   tile_reset_n;
 
     wire         search_key_ready;
@@ -86,6 +89,10 @@ module lpm_top (
     wire         core_sweeping;
     wire [127:0] read_data;
     wire         host_reg_ack;
+    wire [4*CONTEXTS_PER_GROUP-1:0] context_busy;
+    wire [4*CONTEXTS_PER_GROUP-1:0] context_done;
+    wire         drain_start;
+    wire         drain_busy;
 
     wire [3:0]   cfg_valid;
     wire [2:0]   cfg_op;
@@ -121,22 +128,33 @@ module lpm_top (
         .reset_out_n (reg_reset_n)
     );
 
-    // The core logic takes its reset through one register, like each tile,
-    // so the synchronizer itself drives only a few loads and the handshake
-    // gates below stay fast.
+    // Handshake outputs close at a clock edge, one cycle before the logic
+    // behind them enters reset, so a transfer on that edge is taken by logic
+    // that still runs. The logic reset is one register per tile, and one for
+    // the core, so the synchronizers drive only a few loads.
     always @(posedge clk) begin
-        core_reset <= !core_reset_n;
+        core_open <= core_reset_n;
     end
 
-    // One reset register per tile
     always @(posedge clk) begin
-        tile_reset_n <= {4{core_reset_n}};
+        core_reset <= !core_open;
     end
 
-    // Handshake outputs fall with the reset, before any clock edge
-    assign key_ready = search_key_ready && core_reset_n;
-    assign res_valid = queue_res_valid && core_reset_n;
-    assign reg_ack = host_reg_ack && reg_reset_n;
+    always @(posedge clk) begin
+        tile_reset_n <= {4{core_open}};
+    end
+
+    always @(posedge reg_clk) begin
+        reg_open <= reg_reset_n;
+    end
+
+    always @(posedge reg_clk) begin
+        reg_reset <= !reg_open;
+    end
+
+    assign key_ready = search_key_ready && core_open;
+    assign res_valid = queue_res_valid && core_open;
+    assign reg_ack = host_reg_ack && reg_open;
 
     // Probe loop
     lpm_search #(
@@ -173,6 +191,8 @@ module lpm_top (
         .done_hit      (done_hit),
         .done_len      (done_len),
         .done_index    (done_index),
+        .context_busy  (context_busy),
+        .context_done  (context_done),
         .idle          ()
     );
 
@@ -349,7 +369,7 @@ module lpm_top (
     // Register block
     lpm_regs_host u_regs_host (
         .reg_clk             (reg_clk),
-        .reg_rst             (!reg_reset_n),
+        .reg_rst             (reg_reset),
         .scan_en             (scan_en),
         .reg_req             (reg_req),
         .reg_write           (reg_write),
@@ -406,7 +426,21 @@ module lpm_top (
         .table_done          (table_done),
         .table_rdata         (table_rdata),
         .table_clear         (table_clear),
-        .table_sweeping      (table_sweeping)
+        .table_sweeping      (table_sweeping),
+        .drain_start         (drain_start),
+        .drain_busy          (drain_busy)
+    );
+
+    lpm_drain #(
+        .CONTEXTS (CONTEXTS_PER_GROUP)
+    ) u_drain (
+        .clk          (clk),
+        .rst          (core_reset),
+        .start        (drain_start),
+        .context_busy (context_busy),
+        .context_done (context_done),
+        .result_valid (result_valid),
+        .busy         (drain_busy)
     );
 
 endmodule

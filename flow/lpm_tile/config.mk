@@ -53,7 +53,11 @@ export TILE_CORE_UTILIZATION = 54
 export TILE_CHANNEL_UM       = 18
 
 # Placement
-export PLACE_DENSITY              = 0.60
+# The logic takes about a quarter of the free area. At 0.60 the placer packed
+# it into the southeast beside the pins, where detailed routing did not
+# converge (runs/tile_route_attempt.rst); 0.42 spreads it along the southern
+# strip and into the bank channels.
+export PLACE_DENSITY              = 0.42
 export POST_GLOBAL_PLACE_TCL      = $(TILE_FLOW_DIR)/place_scan.tcl
 export POST_DETAIL_PLACE_TCL      = $(TILE_FLOW_DIR)/place_report.tcl
 export TILE_SCAN_CHAINS           = 4
@@ -65,5 +69,6 @@ export HOLD_SLACK_MARGIN      = 6
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -3,6 +3,7 @@ source $::env(COMMON_DIR)/scan.tcl
 
 scan_swap_flops scan_en
 scan_enable_clock_gates scan_en
+source $::env(COMMON_DIR)/scan_enable_tree.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -1,6 +1,9 @@
-# Signal pins near the southeast corner. The lane broadcast bits run west along
-# the south edge and the rest north along the east edge, at fixed offsets from
-# the corner, so that mirrored copies of the tile meet at the same offsets.
+# Signal pins near the southeast corner. The lane bits run west along the south
+# edge and the rest north along the east edge, at fixed offsets from the
+# corner, so that mirrored copies of the tile meet at the same offsets. The
+# lane bits of the tile's own (valid, bank, row) sit on the south edge with
+# the broadcast bits, which moves their nets from the north channel to the
+# west one, the less loaded (R5).
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -34,10 +37,9 @@ proc tile_pins {patterns} {
     return $names
 }
 
-set south_pins [tile_pins {probe_word probe_ctx}]
+set south_pins [tile_pins {probe_word probe_ctx probe_valid probe_bank probe_row}]
 set east_pins [tile_pins {
     clk rst_n
-    probe_valid probe_bank probe_row
     resp_valid resp_ctx resp_hit resp_bm_valid resp_bm_index resp_bm_len resp_perr
     cfg_valid cfg_op cfg_bank cfg_row cfg_way cfg_word cfg_wdata cfg_ack cfg_busy cfg_rdata
     scan_en scan_in scan_out

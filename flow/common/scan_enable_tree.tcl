@@ -1,10 +1,12 @@
 # Scan enable tree
 
-# The scan enable reaches every scan flop, clock gate and tile of the top,
-# about ten thousand pins. Left as one net, the placer's buffering chained it
-# or stopped on it (RSZ-2008), so it is split here into a tree of 32-way
-# buffers, with loads grouped by name, which keeps a module's flops together.
-# Placement then puts each buffer among its loads.
+# The scan enable reaches every scan flop and clock gate of a level (about
+# 4,000 pins in a tile, ten thousand at the top). Left as one net, the
+# placer's buffering chained it or stopped on it (RSZ-2008) at the top, and
+# the tile's flow, which holds it constant, never buffered it at all. It is
+# split here into a tree of 32-way buffers, with loads grouped by name, which
+# keeps a module's flops together. Placement then puts each buffer among its
+# loads.
 set fanout 32
 set block [ord::get_db_block]
 set root_net [[$block findBTerm scan_en] getNet]
