@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 35,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +reg_period_ns=1.3",
@@ -74,7 +74,9 @@
       "+test=nexthop",
       "+test=parity",
       "+test=edges",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_phase",
+      "+test=drain"
     ]
   },
   "spec": "doc/spec.rst",

@@ -58,9 +58,11 @@
       "+test=nexthop",
       "+test=parity",
       "+test=edges",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_phase",
+      "+test=drain"
     ],
-    "seconds": 35,
+    "seconds": 30,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -503,16 +503,19 @@ run                       what it checks
 ``+test=workload``        85% table, random keys, every result, cycles per lookup
 ``+test=latency``         one key at a time over /1 to /64, the largest latency
 ``+test=reset_core``      ``rst_n`` alone in mid-traffic, sweep, first cycle after reset
-``+test=reset_reg``       ``reg_rst_n`` alone during a command, write and read-back after
+``+test=reset_reg``       ``reg_rst_n`` alone during ``ENTRY_WRITE`` with the inputs changing,
+                          and during ``CLEAR``, with a write held from the first cycle after
 ``+test=backpressure``    ``res_ready`` held low and toggled, each result once and stable
 ``+test=bank_conflict``   four lookups on one bank in the same cycles
 ``+test=nexthop``         whole-row writes and read-back, lookups that use them
 ``+test=parity``          entries with bad parity miss, counters read and cleared
 ``+test=edges``           /1 and /64, VRF 0 and 4095, all-zero and all-ones addresses
 ``+test=registers``       staging read-back, ``STATUS``, unknown addresses, ``CLEAR``
-``+test=reset_phase``     each reset alone at every phase of the other clock, handshakes
-                          fall only at clock edges and no transfer is lost or doubled
-``+test=drain``           ``DRAIN`` with results held back, next-hop index reused after it
+``+test=reset_phase``     each reset alone at phases 0.1 ns apart across its own clock
+                          cycle, in traffic on both ports: handshake outputs change only
+                          at their clock's edges, and every result is right and given once
+``+test=drain``           ``DRAIN`` waits while results are held back, next-hop index
+                          reused after it, ``DRAIN`` with nothing in flight
 ========================  ================================================================
 
 The workload run prints the cycles per lookup and the latency run the

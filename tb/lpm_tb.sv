@@ -16,10 +16,21 @@ module lpm_tb;
   localparam logic [3:0] OP_CLEAR = 4'd5;
   localparam logic [3:0] OP_COUNTER_READ = 4'd6;
   localparam logic [3:0] OP_COUNTER_CLEAR = 4'd7;
+  localparam logic [3:0] OP_DRAIN = 4'd8;
   localparam int SWEEP_CYCLES = 256;
   localparam int LATENCY_LIMIT = 55;
   localparam int REG_TIMEOUT = 4000;
   localparam int ERROR_LIMIT = 40;
+
+  // A reset pin is held low for at least four edges of its clock. The
+  // handshake outputs fall at the third edge after the pin falls, and the
+  // logic behind them enters reset one edge later.
+  localparam int RESET_MIN_EDGES = 4;
+  localparam int HANDSHAKE_EDGES = 3;
+
+  // Handshake outputs change only this long after their own clock's
+  // rising edge. RTL and the zero-delay netlists change at the edge itself.
+  localparam real OUTPUT_DELAY_NS = 0.01;
 
   // Results that may leave while one lookup is in flight, if every
   // arbiter takes its requesters in turn. Ahead of a key at its transfer
@@ -143,11 +154,13 @@ module lpm_tb;
   // clock, and inputs change on the falling edge, so zero-delay netlists
   // see no race. Few distinct time steps keep the simulation fast.
   longint core_cycle = 0;
+  real core_edge_time = 0.0;
 
   task automatic core_clock_loop();
     #(period_ns * 0.5);
     forever begin
       core_sample();
+      core_edge_time = $realtime;
       clk = 1'b1;
       core_cycle++;
       #(period_ns * 0.5);
@@ -164,6 +177,7 @@ module lpm_tb;
 
   // Register clock
   longint reg_cycle = 0;
+  real reg_edge_time = 0.0;
   real reg_drive_time = -1.0;
 
   task automatic reg_clock_loop();
@@ -171,6 +185,7 @@ module lpm_tb;
     forever begin
       #(reg_period_ns * 0.5);
       reg_sample();
+      reg_edge_time = $realtime;
       reg_clk = 1'b1;
       reg_cycle++;
       #(reg_period_ns * 0.5);
@@ -245,6 +260,23 @@ module lpm_tb;
   int expect_len [256];
   logic [31:0] expect_nexthop [256];
   int sent_results [256];
+
+  // A second answer that a result may give instead, while a table update
+  // is in flight (alternate_skip is the route, in the reference list, that
+  // the update removes)
+  int alternate_skip = -1;
+  bit expect_alternate [256];
+  bit alternate_hit [256];
+  int alternate_len [256];
+  logic [31:0] alternate_nexthop [256];
+  int results_alternate = 0;
+
+  // Transfers on the edges after a reset pin fell, before the handshake
+  // outputs fall
+  int core_reset_edges = 0;
+  int keys_in_reset_window = 0;
+  int keys_at_last_edge = 0;
+  int results_in_reset_window = 0;
   int outstanding_count = 0;
   int keys_sent = 0;
   int results_done = 0;
@@ -275,6 +307,10 @@ module lpm_tb;
       expect_len[tag] = 0;
       expect_nexthop[tag] = '0;
       sent_results[tag] = 0;
+      expect_alternate[tag] = 1'b0;
+      alternate_hit[tag] = 1'b0;
+      alternate_len[tag] = 0;
+      alternate_nexthop[tag] = '0;
     end
     for (int index = 0; index < 4096; index++)
       nexthop_model[index] = '0;
@@ -324,20 +360,27 @@ module lpm_tb;
     logic [47:0] result_word = {res_tag, res_hit, res_len, res_nexthop};
 
     if (!rst_n) begin
-      edges_since_release = 0;
+      core_reset_edges++;
     end else begin
-      edges_since_release++;
+      if (judging && core_reset_edges > 0 && core_reset_edges < RESET_MIN_EDGES)
+        report_error($sformatf("bench held rst_n low for %0d edges, fewer than %0d", core_reset_edges, RESET_MIN_EDGES));
+      core_reset_edges = 0;
     end
+    if (core_reset_edges > HANDSHAKE_EDGES)
+      edges_since_release = 0;
+    else
+      edges_since_release++;
     if (!judging)
       return;
 
-    // Core reset: no transfer, every lookup dropped
-    if (!rst_n) begin
+    // Core reset: from the fourth edge after the pin fell, no transfer and
+    // every lookup dropped
+    if (core_reset_edges > HANDSHAKE_EDGES) begin
       checks++;
       if (key_ready !== 1'b0)
-        report_error("key_ready high while rst_n is asserted");
+        report_error($sformatf("key_ready high at edge %0d after rst_n fell", core_reset_edges));
       if (res_valid !== 1'b0)
-        report_error("res_valid high while rst_n is asserted");
+        report_error($sformatf("res_valid high at edge %0d after rst_n fell", core_reset_edges));
       for (int tag = 0; tag < 256; tag++) begin
         if (outstanding[tag])
           lookups_dropped++;
@@ -365,6 +408,17 @@ module lpm_tb;
       expect_hit[key_tag] = best.hit;
       expect_len[key_tag] = best.len;
       expect_nexthop[key_tag] = best.hit ? nexthop_model[best.index] : 32'd0;
+      expect_alternate[key_tag] = alternate_skip >= 0;
+      if (alternate_skip >= 0) begin
+        match_t other = reference_match_except(key_vrf, key_addr, alternate_skip);
+        alternate_hit[key_tag] = other.hit;
+        alternate_len[key_tag] = other.len;
+        alternate_nexthop[key_tag] = other.hit ? nexthop_model[other.index] : 32'd0;
+      end
+      if (core_reset_edges > 0)
+        keys_in_reset_window++;
+      if (core_reset_edges == HANDSHAKE_EDGES)
+        keys_at_last_edge++;
       sent_results[key_tag] = results_done;
       outstanding_count++;
       keys_sent++;
@@ -405,11 +459,20 @@ module lpm_tb;
           if (overtaken > OVERTAKE_LIMIT)
             report_error($sformatf("tag 0x%02h key %s: %0d results left while it waited, more than %0d",
                                    res_tag, key_text(sent_vrf[res_tag], sent_addr[res_tag]), overtaken, OVERTAKE_LIMIT));
-          if (res_hit !== expect_hit[res_tag] || int'(res_len) != expect_len[res_tag]
-              || res_nexthop !== expect_nexthop[res_tag])
-            report_error($sformatf("tag 0x%02h key %s: expected hit %0d len %0d nexthop 0x%08h, seen hit %0d len %0d nexthop 0x%08h",
+          if (core_reset_edges > 0)
+            results_in_reset_window++;
+          if (expect_alternate[res_tag] && res_hit === alternate_hit[res_tag] && int'(res_len) == alternate_len[res_tag]
+              && res_nexthop === alternate_nexthop[res_tag]) begin
+            if (alternate_len[res_tag] != expect_len[res_tag] || alternate_nexthop[res_tag] !== expect_nexthop[res_tag])
+              results_alternate++;
+          end else if (res_hit !== expect_hit[res_tag] || int'(res_len) != expect_len[res_tag]
+                   || res_nexthop !== expect_nexthop[res_tag])
+            report_error($sformatf("tag 0x%02h key %s: expected hit %0d len %0d nexthop 0x%08h%s, seen hit %0d len %0d nexthop 0x%08h",
                                    res_tag, key_text(sent_vrf[res_tag], sent_addr[res_tag]),
                                    expect_hit[res_tag], expect_len[res_tag], expect_nexthop[res_tag],
+                                   expect_alternate[res_tag] ? $sformatf(" or hit %0d len %0d nexthop 0x%08h",
+                                                                          alternate_hit[res_tag], alternate_len[res_tag],
+                                                                          alternate_nexthop[res_tag]) : "",
                                    res_hit, res_len, res_nexthop));
           outstanding[res_tag] = 1'b0;
           outstanding_count--;
@@ -438,13 +501,22 @@ module lpm_tb;
   bit reg_req_before = 1'b0;
   bit reg_reset_before = 1'b0;
 
+  int reg_reset_edges = 0;
+
   function automatic void reg_sample();
+    if (!reg_rst_n) begin
+      reg_reset_edges++;
+    end else begin
+      if (judging && reg_reset_edges > 0 && reg_reset_edges < RESET_MIN_EDGES)
+        report_error($sformatf("bench held reg_rst_n low for %0d edges, fewer than %0d", reg_reset_edges, RESET_MIN_EDGES));
+      reg_reset_edges = 0;
+    end
     if (judging) begin
-      if (!reg_rst_n) begin
+      if (reg_reset_edges > HANDSHAKE_EDGES) begin
         checks++;
         if (reg_ack !== 1'b0)
-          report_error("reg_ack high while reg_rst_n is asserted");
-      end else if (!reg_reset_before) begin
+          report_error($sformatf("reg_ack high at edge %0d after reg_rst_n fell", reg_reset_edges));
+      end else if (reg_rst_n && !reg_reset_before) begin
         if (reg_ack === 1'b1 && !reg_ack_before && !reg_req_before)
           report_error("reg_ack rose with no request");
         if (reg_ack !== 1'b1 && reg_ack_before && reg_req && reg_req_before)
@@ -455,6 +527,25 @@ module lpm_tb;
     reg_req_before = reg_req;
     reg_reset_before = !reg_rst_n;
   endfunction
+
+  // Handshake outputs change only at their own clock's rising edge
+  function automatic void edge_aligned(string name, real edge_time);
+    if (!judging)
+      return;
+    checks++;
+    if ($realtime - edge_time > OUTPUT_DELAY_NS)
+      report_error($sformatf("%s changed between clock edges, %0.3f ns after its clock's rising edge",
+                             name, $realtime - edge_time));
+  endfunction
+
+  always @(key_ready)
+    edge_aligned("key_ready", core_edge_time);
+
+  always @(res_valid)
+    edge_aligned("res_valid", core_edge_time);
+
+  always @(reg_ack)
+    edge_aligned("reg_ack", reg_edge_time);
 
   // Register host
   int reg_accesses = 0;
@@ -477,6 +568,14 @@ module lpm_tb;
   logic [31:0] reg_call_wdata = '0;
   logic [31:0] reg_call_rdata = '0;
   bit reg_call_align = 1'b1;
+  bit reg_call_cut = 1'b0;
+
+  // A register-port reset that drops the request (reg_cut) ends the access
+  // in flight without an acknowledge, and the host cannot tell whether it
+  // took effect
+  bit reg_cut = 1'b0;
+  bit last_access_cut = 1'b0;
+  real last_req_time = 0.0;
 
   task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input bit align = 1'b1);
@@ -487,32 +586,44 @@ module lpm_tb;
     reg_call_pending = 1'b1;
     wait (!reg_call_pending);
     rdata = reg_call_rdata;
+    last_access_cut = reg_call_cut;
   endtask
 
   task automatic reg_server();
     forever begin
       wait (reg_call_pending);
-      reg_handshake(reg_call_write, reg_call_addr, reg_call_wdata, reg_call_rdata, reg_call_align);
+      reg_handshake(reg_call_write, reg_call_addr, reg_call_wdata, reg_call_rdata, reg_call_align, reg_call_cut);
       reg_call_pending = 1'b0;
     end
   endtask
 
   // Starts at once when align is clear, else at the next drive point
   task automatic reg_handshake(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
-                               output logic [31:0] rdata, input bit align);
+                               output logic [31:0] rdata, input bit align, output bit cut);
     int waited = 0;
+    cut = 1'b0;
+    rdata = '0;
     if (align && $realtime != reg_drive_time)
       reg_step();
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = addr;
     reg_wdata = wdata;
-    do begin
+    last_req_time = $realtime;
+    forever begin
       reg_step();
+      if (reg_ack === 1'b1)
+        break;
+      if (reg_cut) begin
+        cut = 1'b1;
+        reg_req = 1'b0;
+        wait (!reg_cut);
+        return;
+      end
       waited++;
       if (waited > REG_TIMEOUT)
         fail_now($sformatf("no acknowledge for the access to 0x%03h", addr));
-    end while (reg_ack !== 1'b1);
+    end
     rdata = reg_rdata;
     last_ack_time = $realtime;
     reg_req = 1'b0;
@@ -531,7 +642,7 @@ module lpm_tb;
     reg_access(1'b1, addr, data, ignored, align);
     if (addr < 10'd4) begin
       staged[addr[1:0]] = data;
-      staged_known[addr[1:0]] = 1'b1;
+      staged_known[addr[1:0]] = !last_access_cut;
     end
   endtask
 
@@ -542,7 +653,8 @@ module lpm_tb;
   task automatic reg_read_expect(logic [9:0] addr, logic [31:0] expected, string what);
     logic [31:0] data;
     reg_read_word(addr, data);
-    expect_equal(128'(data), 128'(expected), what);
+    if (!last_access_cut)
+      expect_equal(128'(data), 128'(expected), what);
   endtask
 
   function automatic logic [31:0] command_word(logic [3:0] op, int global_bank, int row, int way);
@@ -797,7 +909,7 @@ module lpm_tb;
     #(period_ns * 0.2);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    core_step(12);
+    core_step(6 * int'(reg_period_ns / period_ns));
     reg_rst_n = 1'b1;
     core_step(3);
     rst_n = 1'b1;
@@ -885,14 +997,17 @@ module lpm_tb;
     tables_load();
   endtask
 
-  // Core reset: the tables empty, and one key stays offered through it
+  // Core reset, which empties the tables. Keys taken on the edges before
+  // key_ready falls are dropped, so enough are queued that one is still
+  // offered when it falls and is held through the reset.
   int results_at_release = 0;
+  int keys_at_release = 0;
 
   function automatic void core_reset_assert();
     rst_n = 1'b0;
     model_clear();
     key_queue.delete();
-    if (!key_valid || key_taken)
+    repeat (HANDSHAKE_EDGES + 1)
       key_push(12'h0A1, random64());
   endfunction
 
@@ -908,15 +1023,19 @@ module lpm_tb;
     #(offset);
     rst_n = 1'b1;
     results_at_release = results_done;
+    keys_at_release = keys_sent;
   endtask
 
-  // The key held across the reset is taken after the sweep and misses
+  // The keys held across the reset are taken after the sweep and miss
   task automatic after_core_reset();
     drain(SWEEP_CYCLES + 400);
     checks++;
-    if (results_done != results_at_release + 1)
-      report_error($sformatf("%0d lookups answered after the reset, expected the held key alone",
-                             results_done - results_at_release));
+    if (keys_sent == keys_at_release)
+      report_error("no key taken after the reset, though one was held across it");
+    checks++;
+    if (results_done - results_at_release != keys_sent - keys_at_release)
+      report_error($sformatf("%0d lookups answered after the reset, expected the %0d keys taken after it",
+                             results_done - results_at_release, keys_sent - keys_at_release));
   endtask
 
   // Moves an asynchronous reset edge off the core clock edges
@@ -962,7 +1081,7 @@ module lpm_tb;
           if (tries >= 500)
             report_error("no cycle with key_valid and key_ready high before the reset");
           core_reset_assert();
-          core_release_at(3, period_ns * 0.3);
+          core_release_at(5, period_ns * 0.3);
         end
         1: begin
           // Just after an edge, held long enough for register accesses
@@ -974,7 +1093,7 @@ module lpm_tb;
           checks++;
           if (!status[1])
             report_error($sformatf("STATUS 0x%08h during rst_n, bit 1 clear", status));
-          core_release_at(2, period_ns - 0.03);
+          core_release_at(4, period_ns - 0.03);
           core_step(20);
           reg_read_word(ADDR_STATUS, status);
           checks++;
@@ -984,7 +1103,7 @@ module lpm_tb;
         2: begin
           // Mid-cycle
           core_reset_at(period_ns * 0.45);
-          core_release_at(2, period_ns * 0.55);
+          core_release_at(4, period_ns * 0.55);
         end
         default: begin
           // While a result is held by the receiver
@@ -1053,30 +1172,175 @@ module lpm_tb;
     spread_expect_empty("rst_n");
   endtask
 
-  // Asserts reg_rst_n after offset ns and drops any request with it
+  // Asserts reg_rst_n after offset ns for the given number of reg_clk
+  // edges, and drops the request with it
   task automatic reg_reset_pulse(real offset, int cycles);
     #(offset);
     clear_of_core_edge();
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
+    reg_cut = 1'b1;
     repeat (cycles) @(posedge reg_clk);
     #(reg_period_ns * 0.6);
     reg_rst_n = 1'b1;
+    reg_cut = 1'b0;
+  endtask
+
+  // Register-port inputs take new values at every drive point while no
+  // request is raised, to show that nothing is written from them
+  function automatic void bus_noise_step();
+    reg_addr = 10'((int'(reg_addr) + 1 + policy_below(11)) % 12);
+    reg_wdata = 32'(random64());
+    reg_write = policy_percent(75);
+  endfunction
+
+  // A /32 under vrf, given a next-hop index, whose candidate bucket has a
+  // free way in a row within [row_low, row_high]
+  task automatic route_in_rows(logic [11:0] vrf, logic [11:0] index, int row_low, int row_high,
+                               output route_t route, output int global_bank, output int row, output int way);
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      int bank [2];
+      int rows [2];
+      logic [76:0] word;
+      route = '{vrf: vrf, len: 32, addr: random64() & prefix_mask(32), index: index};
+      word = key_word(vrf, route.addr, 32);
+      candidate_buckets(word, bank[0], rows[0], bank[1], rows[1]);
+      for (int candidate = 0; candidate < 2; candidate++) begin
+        if (rows[candidate] >= row_low && rows[candidate] <= row_high && !slot_full[bank[candidate]][rows[candidate]][0]) begin
+          global_bank = bank[candidate];
+          row = rows[candidate];
+          way = 0;
+          return;
+        end
+      end
+    end
+    fail_now($sformatf("no /32 found with a free bucket in rows %0d to %0d", row_low, row_high));
+  endtask
+
+  // ENTRY_WRITE cut by reg_rst_n once its request has been seen at
+  // request_edges reg_clk edges, with the register inputs changing in
+  // every cycle of the reset. The command has reached the core, so it
+  // completes: the entry and the staging registers hold the staged entry.
+  task automatic write_cut_by_reset(int request_edges, logic [11:0] index_old, logic [11:0] index_new);
+    route_t route;
+    logic [76:0] word;
+    logic [127:0] old_entry;
+    logic [127:0] new_entry;
+    logic [127:0] final_entry;
+    logic [127:0] seen;
+    int bank;
+    int row;
+    int way;
+    route_in_rows(12'h009, index_new, 0, ROWS - 1, route, bank, row, way);
+    word = key_word(route.vrf, route.addr, 32);
+    old_entry = entry_bits(word, 1'b1, 1'b1, index_old, 32);
+    new_entry = entry_bits(word, 1'b1, 1'b1, index_new, 32);
+    entry_write(bank, row, way, old_entry);
+    stage(new_entry);
+
+    reg_step();
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = ADDR_CMD;
+    reg_wdata = command_word(OP_ENTRY_WRITE, bank, row, way);
+    repeat (request_edges) @(posedge reg_clk);
+    if (reg_ack === 1'b1)
+      $display("INFO ENTRY_WRITE acknowledged before the reset, %0d edges after its request", request_edges);
+    #(0.3);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    bus_noise_step();
+    for (int cycle = 1; cycle <= RESET_MIN_EDGES + 3; cycle++) begin
+      reg_step();
+      if (cycle == RESET_MIN_EDGES + 1)
+        reg_rst_n = 1'b1;
+      bus_noise_step();
+    end
+
+    // Staging read back, then the entry and lookups of it
+    for (int word_index = 0; word_index < 4; word_index++) begin
+      logic [31:0] part;
+      reg_access(1'b0, ADDR_STAGE0 + 10'(word_index), 32'd0, part, 1'b0);
+      expect_equal(128'(part), 128'(new_entry[32 * word_index +: 32]),
+                   $sformatf("STAGE%0d after reg_rst_n cut ENTRY_WRITE at edge %0d", word_index, request_edges));
+    end
+    entry_read(bank, row, way, seen);
+    expect_equal(seen, new_entry, $sformatf("entry after reg_rst_n cut ENTRY_WRITE at edge %0d", request_edges));
+    slot_word[bank][row][way] = word;
+    slot_entry[bank][row][way] = new_entry;
+    slot_full[bank][row][way] = 1'b1;
+    reference_add(route);
+    for (int i = 0; i < 10; i++)
+      key_push(route.vrf, route_key(route));
+    core_step(150);
+
+    // The same entry written again and read back
+    final_entry = entry_bits(word, 1'b1, 1'b1, index_old, 32);
+    entry_write(bank, row, way, final_entry);
+    entry_read(bank, row, way, seen);
+    expect_equal(seen, final_entry, "entry rewritten after reg_rst_n cut its first write");
+    slot_entry[bank][row][way] = final_entry;
+    reference_index[reference_count - 1] = index_old;
+    for (int i = 0; i < 10; i++)
+      key_push(route.vrf, route_key(route));
+    core_step(150);
+  endtask
+
+  // CLEAR cut by reg_rst_n, then an ENTRY_WRITE held from the first cycle
+  // after the reset. The write must wait for the clear, or the sweep erases
+  // it: its row is near one end of the macros, and a second call uses the
+  // other end, whichever way the sweep runs.
+  task automatic clear_cut_by_reset(int row_low, int row_high, logic [11:0] index);
+    route_t route;
+    logic [76:0] word;
+    logic [127:0] entry;
+    logic [127:0] seen;
+    int bank;
+    int row;
+    int way;
+    real clear_time;
+    route_in_rows(12'h009, index, row_low, row_high, route, bank, row, way);
+    word = key_word(route.vrf, route.addr, 32);
+    entry = entry_bits(word, 1'b1, 1'b1, index, 32);
+    stage(entry);
+    reg_step();
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = ADDR_CMD;
+    reg_wdata = command_word(OP_CLEAR, 0, 0, 0);
+    clear_time = $realtime;
+    repeat (4) @(posedge reg_clk);
+    reg_reset_pulse(reg_period_ns * 0.7, RESET_MIN_EDGES + 1);
+    reg_write_word(ADDR_CMD, command_word(OP_ENTRY_WRITE, bank, row, way), 1'b0);
+    checks++;
+    if (last_ack_time < clear_time + SWEEP_CYCLES * period_ns)
+      report_error($sformatf("write to row %0d after reg_rst_n acknowledged %0.1f ns after the clear began, before the clear could end",
+                             row, last_ack_time - clear_time));
+    model_clear();
+    entry_read(bank, row, way, seen);
+    expect_equal(seen, entry, $sformatf("entry in row %0d written after the clear cut by reg_rst_n", row));
+    for (int other_bank = 0; other_bank < BANKS; other_bank++) begin
+      for (int other_row = 0; other_row < ROWS; other_row++) begin
+        if (slot_full[other_bank][other_row][0] && !(other_bank == bank && other_row == row)) begin
+          entry_read(other_bank, other_row, 0, seen);
+          expect_equal(seen, 128'd0, "entry after the clear");
+          other_bank = BANKS;
+          break;
+        end
+      end
+    end
+    reference_add(route);
+    for (int i = 0; i < 20; i++)
+      key_push(route.vrf, route_key(route));
+    for (int i = 0; i < 40; i++)
+      key_push_for_routes(10, '{12'h007});
+    drain(2000);
   endtask
 
   // Register-port reset run, with lookups going on
   task automatic test_reset_reg();
     logic [11:0] vrfs[$] = '{12'h007};
-    route_t extra_route;
-    logic [76:0] extra_word;
-    logic [127:0] first_entry;
-    logic [127:0] second_entry;
-    logic [127:0] seen;
     logic [31:0] held_stage [4];
-    int extra_bank;
-    int extra_row;
-    int extra_way;
-    real clear_time;
     small_table(vrfs, 24, 2);
     tables_reload();
     traffic_vrfs = vrfs;
@@ -1090,75 +1354,21 @@ module lpm_tb;
     for (int word = 0; word < 4; word++)
       held_stage[word] = staged[word];
     reg_step();
-    reg_reset_pulse(reg_period_ns * 0.45, 3);
+    reg_reset_pulse(reg_period_ns * 0.45, RESET_MIN_EDGES);
     reg_write_word(ADDR_STAGE0 + 10'd1, 32'hC0DE_0001, 1'b0);
     held_stage[1] = 32'hC0DE_0001;
     for (int word = 0; word < 4; word++)
       reg_read_expect(ADDR_STAGE0 + 10'(word), held_stage[word], $sformatf("STAGE%0d after reg_rst_n", word));
 
-    // Entry write cut by the reset, then a write and read-back of the same entry
-    extra_route = '{vrf: 12'h009, len: 32, addr: random64() & prefix_mask(32), index: nexthop_pool[1]};
-    extra_word = key_word(extra_route.vrf, extra_route.addr, 32);
-    slot_for(extra_word, extra_bank, extra_row, extra_way);
-    first_entry = entry_bits(extra_word, 1'b1, 1'b1, nexthop_pool[2], 32);
-    second_entry = entry_bits(extra_word, 1'b1, 1'b1, extra_route.index, 32);
-    stage(first_entry);
-    reg_step();
-    reg_req = 1'b1;
-    reg_write = 1'b1;
-    reg_addr = ADDR_CMD;
-    reg_wdata = command_word(OP_ENTRY_WRITE, extra_bank, extra_row, extra_way);
-    @(posedge reg_clk);
-    reg_reset_pulse(0.3, 2);
-    reg_write_word(ADDR_STAGE0, second_entry[31:0], 1'b0);
-    entry_write(extra_bank, extra_row, extra_way, second_entry);
-    entry_read(extra_bank, extra_row, extra_way, seen);
-    expect_equal(seen, second_entry, "entry rewritten after reg_rst_n cut its first write");
-    reference_add(extra_route);
-    for (int i = 0; i < 20; i++)
-      key_push(extra_route.vrf, extra_route.addr | (random64() & ~prefix_mask(32)));
-    core_step(200);
+    // Entry writes cut by the reset, one and two edges into the command
+    write_cut_by_reset(1, nexthop_pool[2], nexthop_pool[1]);
+    write_cut_by_reset(2, nexthop_pool[5], nexthop_pool[6]);
 
-    // Clear cut by the reset, then a write held from the first cycle after it
+    // Clears cut by the reset, each followed by a write
     traffic_on = 1'b0;
     drain(2000);
-    extra_route.addr = random64() & prefix_mask(32);
-    extra_word = key_word(extra_route.vrf, extra_route.addr, 32);
-    slot_for(extra_word, extra_bank, extra_row, extra_way);
-    first_entry = entry_bits(extra_word, 1'b1, 1'b1, extra_route.index, 32);
-    stage(first_entry);
-    reg_step();
-    reg_req = 1'b1;
-    reg_write = 1'b1;
-    reg_addr = ADDR_CMD;
-    reg_wdata = command_word(OP_CLEAR, 0, 0, 0);
-    clear_time = $realtime;
-    repeat (4) @(posedge reg_clk);
-    reg_reset_pulse(reg_period_ns * 0.7, 2);
-    reg_write_word(ADDR_CMD, command_word(OP_ENTRY_WRITE, extra_bank, extra_row, extra_way), 1'b0);
-    checks++;
-    if (last_ack_time < clear_time + SWEEP_CYCLES * period_ns)
-      report_error($sformatf("write after reg_rst_n acknowledged %0.1f ns after the clear began, before the clear could end",
-                             last_ack_time - clear_time));
-    model_clear();
-    entry_read(extra_bank, extra_row, extra_way, seen);
-    expect_equal(seen, first_entry, "entry written after the clear cut by reg_rst_n");
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int row = 0; row < ROWS; row++) begin
-        if (slot_full[bank][row][0] && !(bank == extra_bank && row == extra_row)) begin
-          entry_read(bank, row, 0, seen);
-          expect_equal(seen, 128'd0, "entry after the clear");
-          bank = BANKS;
-          break;
-        end
-      end
-    end
-    reference_add(extra_route);
-    for (int i = 0; i < 20; i++)
-      key_push(extra_route.vrf, extra_route.addr | (random64() & ~prefix_mask(32)));
-    for (int i = 0; i < 60; i++)
-      key_push_for_routes(10, vrfs);
-    drain(2000);
+    clear_cut_by_reset(ROWS - 16, ROWS - 1, nexthop_pool[1]);
+    clear_cut_by_reset(0, 15, nexthop_pool[3]);
   endtask
 
   // Back-pressure run
@@ -1751,7 +1961,7 @@ module lpm_tb;
     end
 
     // Unused codes aimed at pattern entries leave entries, staging and read data
-    for (int code = 8; code <= 16; code++) begin
+    for (int code = 9; code <= 16; code++) begin
       int bank = random_below(BANKS);
       int way = random_below(WAYS);
       int copy = random_below(2);
@@ -1837,7 +2047,7 @@ module lpm_tb;
     // Commands outside the map complete with no effect
     read_back(previous);
     command(4'd0, 5, 17, 1);
-    command(4'd8, 3, 200, 0);
+    command(4'd9, 3, 200, 0);
     command(4'd15, 12, 255, 1);
     read_back(seen);
     expect_equal(seen, previous, "read data after unknown commands");
@@ -1871,6 +2081,315 @@ module lpm_tb;
     table_clear();
     spread_expect_empty("CLEAR");
     entry_read_every_bank();
+  endtask
+
+  // Register traffic beside the lookups: staging writes and reads, STATUS,
+  // an unknown address and COUNTER_READ, which crosses to the core
+  bit reg_traffic_on = 1'b0;
+  bit reg_traffic_busy = 1'b0;
+  int reg_cuts = 0;
+
+  task automatic reg_traffic();
+    forever begin
+      wait (reg_traffic_on);
+      reg_traffic_busy = 1'b1;
+      while (reg_traffic_on) begin
+        int pick = policy_below(10);
+        int word = policy_below(4);
+        logic [31:0] data;
+        if (pick < 4 || (pick < 6 && !staged_known[word])) begin
+          reg_write_word(ADDR_STAGE0 + 10'(word), 32'(random64()));
+        end else if (pick < 6) begin
+          reg_read_expect(ADDR_STAGE0 + 10'(word), staged[word], $sformatf("STAGE%0d beside the resets", word));
+        end else if (pick < 7) begin
+          reg_read_word(ADDR_STATUS, data);
+        end else if (pick < 8) begin
+          reg_read_expect(10'h00D, 32'd0, "unknown address beside the resets");
+        end else begin
+          command(OP_COUNTER_READ);
+          if (!last_access_cut) begin
+            for (int tile = 0; tile < 4; tile++)
+              reg_read_expect(ADDR_READ0 + 10'(tile), 32'd0, $sformatf("parity counter of tile %0d beside the resets", tile));
+          end
+        end
+        if (last_access_cut)
+          reg_cuts++;
+      end
+      reg_traffic_busy = 1'b0;
+    end
+  endtask
+
+  task automatic reg_traffic_stop();
+    reg_traffic_on = 1'b0;
+    wait (!reg_traffic_busy);
+  endtask
+
+  // Handshake outputs sampled just after each rising edge, at points
+  // through the cycle and just before the next edge: they hold the value
+  // that they took at the edge
+  task automatic core_output_sampler();
+    forever begin
+      logic ready_after;
+      logic valid_after;
+      @(posedge clk);
+      #(period_ns * 0.02);
+      ready_after = key_ready;
+      valid_after = res_valid;
+      for (int point = 1; point <= 5; point++) begin
+        #(period_ns * 0.19);
+        checks++;
+        if (judging && (key_ready !== ready_after || res_valid !== valid_after))
+          report_error($sformatf("key_ready or res_valid changed within a clk cycle: %b %b after the edge, %b %b now",
+                                 ready_after, valid_after, key_ready, res_valid));
+      end
+    end
+  endtask
+
+  task automatic reg_output_sampler();
+    forever begin
+      logic ack_after;
+      @(posedge reg_clk);
+      #(reg_period_ns * 0.005);
+      ack_after = reg_ack;
+      for (int point = 1; point <= 12; point++) begin
+        #(reg_period_ns * 0.08);
+        checks++;
+        if (judging && reg_ack !== ack_after)
+          report_error($sformatf("reg_ack changed within a reg_clk cycle: %b after the edge, %b now", ack_after, reg_ack));
+      end
+    end
+  endtask
+
+  // Reset phase run: each reset alone, at phases 0.1 ns apart across its
+  // clock cycle, with keys offered in every cycle, res_ready toggling and
+  // register accesses going on
+  task automatic test_reset_phase();
+    logic [11:0] vrfs[$] = '{12'h0B1, 12'h0B2};
+    int core_phases = 10;
+    int reg_phases = int'(reg_period_ns * 10.0);
+    small_table(vrfs, 12, 1);
+    tables_reload();
+    fork
+      core_output_sampler();
+      reg_output_sampler();
+      reg_traffic();
+    join_none
+    traffic_vrfs = vrfs;
+    traffic_on = 1'b1;
+    key_idle_percent = 0;
+    ready_percent = 50;
+    reg_traffic_on = 1'b1;
+
+    // rst_n alone, then the tables loaded again
+    for (int step = 0; step < core_phases; step++) begin
+      real phase = period_ns * (0.05 + 0.1 * step);
+      core_step(30 + random_below(40));
+      @(posedge clk);
+      #(phase);
+      rst_n = 1'b0;
+      model_clear();
+      repeat (RESET_MIN_EDGES + step % 3) @(posedge clk);
+      #(phase);
+      rst_n = 1'b1;
+      wait_key_ready(SWEEP_CYCLES + 200);
+      core_step(30);
+      traffic_on = 1'b0;
+      drain(1000);
+      reg_traffic_stop();
+      tables_reload();
+      reg_traffic_on = 1'b1;
+      traffic_on = 1'b1;
+    end
+    $display("INFO rst_n at %0d phases: %0d keys taken after the pin fell, %0d of them on the third edge, %0d results taken after the pin fell, %0d lookups dropped",
+             core_phases, keys_in_reset_window, keys_at_last_edge, results_in_reset_window, lookups_dropped);
+    checks++;
+    if (keys_at_last_edge == 0)
+      report_error("no key was taken on the last edge before key_ready fell");
+
+    // reg_rst_n alone, dropping the request in flight or holding it
+    for (int step = 0; step < reg_phases; step++) begin
+      real phase = 0.05 + 0.1 * step;
+      core_step(12 + random_below(24));
+      @(posedge reg_clk);
+      #(phase);
+      reg_rst_n = 1'b0;
+      if (step % 2 == 0) begin
+        reg_req = 1'b0;
+        reg_cut = 1'b1;
+      end
+      repeat (RESET_MIN_EDGES + step % 2) @(posedge reg_clk);
+      #(phase);
+      reg_rst_n = 1'b1;
+      reg_cut = 1'b0;
+    end
+    $display("INFO reg_rst_n at %0d phases: %0d register accesses done, %0d cut by the reset", reg_phases, reg_accesses, reg_cuts);
+    core_step(100);
+    reg_traffic_stop();
+    traffic_on = 1'b0;
+    drain(2000);
+  endtask
+
+  // Location of an entry in the builder's tables
+  task automatic slot_of(logic [76:0] word, output int global_bank, output int row, output int way);
+    int bank [2];
+    int rows [2];
+    candidate_buckets(word, bank[0], rows[0], bank[1], rows[1]);
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      for (int slot_way = 0; slot_way < WAYS; slot_way++) begin
+        if (slot_full[bank[candidate]][rows[candidate]][slot_way] && slot_word[bank[candidate]][rows[candidate]][slot_way] == word) begin
+          global_bank = bank[candidate];
+          row = rows[candidate];
+          way = slot_way;
+          return;
+        end
+      end
+    end
+    fail_now("entry not found in the builder's tables");
+  endtask
+
+  // DRAIN with nothing in flight is acknowledged within about 20 cycles
+  // of a command that does nothing
+  task automatic drain_idle_expect(string when);
+    real nothing_time = 1.0e9;
+    real drain_time = 0.0;
+    for (int i = 0; i < 2; i++) begin
+      command(4'd9);
+      if (last_ack_time - last_req_time < nothing_time)
+        nothing_time = last_ack_time - last_req_time;
+      command(OP_DRAIN);
+      if (last_ack_time - last_req_time > drain_time)
+        drain_time = last_ack_time - last_req_time;
+    end
+    $display("INFO %s: DRAIN acknowledged in %0.1f ns, a command with no effect in %0.1f ns", when, drain_time, nothing_time);
+    checks++;
+    if (drain_time > nothing_time + 20 * period_ns + reg_period_ns)
+      report_error($sformatf("DRAIN with nothing in flight %s took %0.1f ns, a command with no effect %0.1f ns",
+                             when, drain_time, nothing_time));
+  endtask
+
+  // Key under the drain run's routes: under the middle route alone, sharing
+  // the inner route's first 32 bits alone, under the inner route, or under
+  // the outer route alone
+  function automatic logic [63:0] drain_key(route_t outer, route_t middle, route_t inner);
+    int pick = random_below(20);
+    logic [63:0] low = random64();
+    logic [63:0] addr;
+    if (pick < 8) begin
+      addr = middle.addr | (low & ~prefix_mask(24));
+      if (((addr ^ inner.addr) & prefix_mask(32)) == 64'd0)
+        addr ^= 64'd1 << 32;
+    end else if (pick < 14) begin
+      addr = (inner.addr & prefix_mask(32)) | (low & ~prefix_mask(32));
+      if (((addr ^ inner.addr) & prefix_mask(40)) == 64'd0)
+        addr ^= 64'd1 << 24;
+    end else if (pick < 17) begin
+      addr = inner.addr | (low & ~prefix_mask(40));
+    end else begin
+      addr = outer.addr | (low & ~prefix_mask(8));
+      if (((addr ^ middle.addr) & prefix_mask(24)) == 64'd0)
+        addr ^= 64'd1 << 40;
+    end
+    return addr;
+  endfunction
+
+  // Drain run: results held back until finished lookups wait for the
+  // result queue, the route of next-hop index N removed, DRAIN, and N
+  // reused for a new next hop
+  task automatic test_drain();
+    logic [11:0] vrf = 12'h0D7;
+    route_t outer;
+    route_t middle;
+    route_t inner;
+    logic [76:0] middle_word;
+    logic [76:0] marker_word;
+    logic [127:0] row_data;
+    int bank;
+    int slot_row;
+    int way;
+    int idle_cycles;
+    bit drain_done;
+    real drain_ack_time;
+    real ready_time;
+    int results_before;
+    nexthop_rows_make(4);
+    nexthop_rows_load();
+    routes_clear();
+    outer = '{vrf: vrf, len: 8, addr: random64() & prefix_mask(8), index: nexthop_pool[0]};
+    middle = '{vrf: vrf, len: 24, addr: outer.addr | (random64() & prefix_mask(24) & ~prefix_mask(8)), index: nexthop_pool[5]};
+    inner = '{vrf: vrf, len: 40, addr: middle.addr | (random64() & prefix_mask(40) & ~prefix_mask(24)), index: nexthop_pool[10]};
+    void'(route_add(outer));
+    void'(route_add(middle));
+    void'(route_add(inner));
+    tables_build();
+    tables_load();
+    drain_idle_expect("before the lookups");
+
+    // Lookups until finished ones wait behind the full result queue. Each
+    // may also give the answer of the table without the middle route,
+    // second in the reference list.
+    alternate_skip = 1;
+    ready_percent = 0;
+    for (int i = 0; i < 120; i++)
+      key_push(vrf, drain_key(outer, middle, inner));
+    idle_cycles = 0;
+    while (idle_cycles < 200 && key_queue.size() > 0) begin
+      int taken = keys_sent;
+      core_step(1);
+      idle_cycles = (keys_sent == taken) ? idle_cycles + 1 : 0;
+    end
+    $display("INFO %0d lookups in flight with res_ready low, %0d keys still waiting", outstanding_count, key_queue.size() + int'(key_valid));
+    checks++;
+    if (outstanding_count <= 2 * 16)
+      report_error($sformatf("only %0d lookups in flight, too few to fill the ingress and result queues of 16 and wait in contexts",
+                             outstanding_count));
+
+    // Every entry that refers to index N removed: the route, then the
+    // marker that carries it as best match
+    middle_word = key_word(vrf, middle.addr, 24);
+    marker_word = key_word(vrf, inner.addr, 32);
+    slot_of(middle_word, bank, slot_row, way);
+    entry_write(bank, slot_row, way, 128'd0);
+    slot_of(marker_word, bank, slot_row, way);
+    entry_write(bank, slot_row, way, entry_bits(marker_word, 1'b0, 1'b1, outer.index, outer.len));
+
+    // DRAIN waits while res_ready holds the finished lookups back. The new
+    // next hop of N (word 1 of next-hop row 1) is staged beforehand.
+    row_data = nexthop_rows[1];
+    row_data[63:32] = ~row_data[63:32];
+    stage(row_data);
+    drain_done = 1'b0;
+    results_before = results_done;
+    fork
+      begin
+        command(OP_DRAIN);
+        drain_done = 1'b1;
+        drain_ack_time = last_ack_time;
+      end
+      begin
+        core_step(300);
+        checks++;
+        if (drain_done)
+          report_error("DRAIN acknowledged while res_ready held finished lookups back");
+        ready_time = $realtime;
+        ready_percent = 10;
+      end
+    join
+    $display("INFO DRAIN acknowledged %0.1f ns after res_ready started to rise, %0d results taken before",
+             drain_ack_time - ready_time, results_done - results_before);
+
+    // Index N reused, and the table without the route
+    nexthop_write(nexthop_row_macro[1], nexthop_row_index[1], row_data);
+    nexthop_rows[1] = row_data;
+    alternate_skip = -1;
+    reference_clear();
+    reference_add(outer);
+    reference_add(inner);
+    ready_percent = 100;
+    for (int i = 0; i < 60; i++)
+      key_push(vrf, drain_key(outer, middle, inner));
+    drain(4000);
+    $display("INFO %0d results gave the answer of the table without the route", results_alternate);
+    drain_idle_expect("after the reuse");
   endtask
 
   // Watchdog
@@ -1920,7 +2439,7 @@ module lpm_tb;
   // Each test runs in a process of its own, which keeps every function the
   // simulator compiles small enough for the C++ compiler
   bit test_start = 1'b0;
-  bit test_known [string] = '{"workload": 1'b1, "latency": 1'b1, "reset_core": 1'b1, "reset_reg": 1'b1, "backpressure": 1'b1, "bank_conflict": 1'b1, "nexthop": 1'b1, "parity": 1'b1, "edges": 1'b1, "registers": 1'b1};
+  bit test_known [string] = '{"workload": 1'b1, "latency": 1'b1, "reset_core": 1'b1, "reset_reg": 1'b1, "backpressure": 1'b1, "bank_conflict": 1'b1, "nexthop": 1'b1, "parity": 1'b1, "edges": 1'b1, "registers": 1'b1, "reset_phase": 1'b1, "drain": 1'b1};
 
   initial begin
     wait (test_start);
@@ -1998,6 +2517,22 @@ module lpm_tb;
     wait (test_start);
     if (test_name == "registers") begin
       test_registers();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_phase") begin
+      test_reset_phase();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "drain") begin
+      test_drain();
       end_run();
     end
   end

@@ -440,14 +440,19 @@ package lpm_tb_pkg;
       reference_add(table_routes[i]);
   endfunction
 
-  function automatic match_t reference_match(logic [11:0] vrf, logic [63:0] addr);
+  // The match with one route of the list left out (skip), or with none (-1)
+  function automatic match_t reference_match_except(logic [11:0] vrf, logic [63:0] addr, int skip);
     match_t best = '{hit: 1'b0, len: 0, index: '0};
     for (int i = 0; i < reference_count; i++) begin
-      if (reference_vrf[i] == vrf && reference_len[i] > best.len
+      if (i != skip && reference_vrf[i] == vrf && reference_len[i] > best.len
           && (addr & prefix_mask(reference_len[i])) == reference_addr[i])
         best = '{hit: 1'b1, len: reference_len[i], index: reference_index[i]};
     end
     return best;
+  endfunction
+
+  function automatic match_t reference_match(logic [11:0] vrf, logic [63:0] addr);
+    return reference_match_except(vrf, addr, -1);
   endfunction
 
 endpackage
