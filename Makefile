@@ -46,7 +46,7 @@ $(eval $(call tile_stage,floorplan,synth,$(TILE_CONFIG) flow/common/scan.tcl flo
 $(eval $(call tile_stage,place,floorplan,$(TILE_CONFIG) flow/common/scan.tcl $(addprefix flow/lpm_tile/,place_scan.tcl place_report.tcl),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-place,3_place.odb))
 $(eval $(call tile_stage,cts,place,$(TILE_CONFIG) constraints/lpm_tile_func.sdc flow/lpm_tile/cts_timing.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-cts,4_cts.odb))
 $(eval $(call tile_stage,route,cts,$(TILE_CONFIG) flow/lpm_tile/global_route.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-route,5_route.odb))
-$(eval $(call tile_stage,final,route,$(TILE_CONFIG),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-finish,6_final.odb))
+$(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT_USE_CELLS=$(TILE_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish,6_final.odb))
 
 # Views for the top, each corner in an OpenROAD run of its own
 TILE_ABSTRACT_CORNERS = WC TC BC
@@ -78,5 +78,28 @@ clean-tile:
 
 -include flow/lpm_top/lpm_top.mk
 
+# Sign-off
+# Rebuilds both levels from the committed files to GDS, then runs the
+# sign-off command on each level and the project's own checks. It runs
+# outside CI, and goes on past a failing step (make -k) so that every
+# result is there to read.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-tile signoff-top own-checks
+signoff:
+	$(MAKE) --no-print-directory -k signoff-tile signoff-top own-checks
+
+signoff-tile: tile-abstract
+	signoff run signoff/lpm_tile.toml --out $(SIGNOFF_OUT)/lpm_tile -j $(NUM_CORES)
+
+signoff-top: tile-abstract
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/lpm_top.toml --out $(SIGNOFF_OUT)/lpm_top -j $(NUM_CORES)
+
+own-checks: signoff-top
+	$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state
+
 include model/model.mk
 include scripts/checks.mk
+-include scripts/flat_timing.mk
+-include scripts/targets.mk

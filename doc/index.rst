@@ -14,3 +14,5 @@ switch, built for ASAP7 at 1.0 GHz. These documents describe it.
   integration needs around the block.
 * `Reference models <model.rst>`_ describe the functional and cycle models
   and their figures.
+* `Nausori-LPM outline <outline.rst>`_ derives the die, notch, tile size
+  and tile placements fixed at RTL freeze.

@@ -44,7 +44,7 @@ and each output with a 10 fF load.
      - south
      - ``clk``
      - output 500 ps
-     - ANDed with the core reset
+     - closed by the core reset at a clock edge
    * - ``res_ready``
      - south
      - ``clk``
@@ -54,7 +54,7 @@ and each output with a 10 fF load.
      - south
      - ``clk``
      - output 500 ps
-     - ``res_valid`` ANDed with the core reset
+     - ``res_valid`` closed by the core reset at a clock edge
    * - ``reg_clk``, ``reg_rst_n``
      - west
      -
@@ -69,7 +69,7 @@ and each output with a 10 fF load.
      - west
      - ``reg_clk``
      - output 1.8 ns
-     - ``reg_ack`` ANDed with the register-port reset
+     - ``reg_ack`` closed by the register-port reset at a clock edge
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      -
@@ -98,8 +98,11 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted
 asynchronously. Each is synchronized inside the block in its own domain,
-so the chip need not synchronize them. Either may be applied alone. The
-handshake outputs fall as soon as their reset is asserted.
+for assertion and release, so the chip need not synchronize them. Hold each
+low for at least four cycles of its clock, with the clock running. Either
+may be applied alone. The handshake outputs fall at the third clock edge
+after their reset pin falls, never between edges, and the logic behind
+them enters reset one cycle later.
 
 After ``rst_n`` ends the block clears all its tables in 256 ``clk`` cycles
 and holds ``key_ready`` low meanwhile. Software must then load the tables

@@ -51,6 +51,7 @@ export MACRO_ROWS_HALO_Y = 2
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/lpm_top/global_route.tcl
 
 # Placement
 # Timing-driven global placement stops in its buffering of the scan enable's
@@ -63,6 +64,7 @@ export POST_GLOBAL_PLACE_TCL = flow/lpm_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/lpm_top/place_report.tcl
 
 # Clock tree
+export PRE_CTS_TCL = flow/lpm_top/cts_plan.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/lpm_top/cts_timing.tcl
 export HOLD_SLACK_MARGIN = 15

@@ -30,51 +30,81 @@ TILE_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=flow/lpm_top/tile_view.tcl TILE_ABSTR
 .PHONY: top-tile-view
 top-tile-view:
 	@mkdir -p $(TILE_VIEWS)
-	@if [ -f $(TILE_VIEWS)/lpm_tile_typ.lib ] && [ ! $(TILE_PLACED)/3_place.odb -nt $(TILE_VIEWS)/lpm_tile_typ.lib ] \
-		&& [ ! $(TILE_PLACED)/lpm_tile.lef -nt $(TILE_VIEWS)/lpm_tile_typ.lib ]; then \
-		echo "top-tile-view: views up to date"; \
-	elif [ -f $(TILE_PLACED)/lpm_tile.lef ] && [ -f $(TILE_PLACED)/lpm_tile_slow.lib ]; then \
-		echo "top-tile-view: the tile's abstract"; \
-		cp $(TILE_PLACED)/lpm_tile.lef $(TILE_PLACED)/lpm_tile_slow.lib $(TILE_PLACED)/lpm_tile_fast.lib $(TILE_PLACED)/lpm_tile_typ.lib $(TILE_VIEWS)/ && \
-		cp $(TILE_PLACED)/6_final.gds $(TILE_VIEWS)/lpm_tile.gds; \
+	@if [ -f $(TILE_PLACED)/lpm_tile.lef ] && [ -f $(TILE_PLACED)/lpm_tile_slow.lib ] && [ -f $(TILE_PLACED)/6_final.gds ]; then \
+		echo "top-tile-view: the routed tile's abstract"; \
+		for file in lpm_tile.lef lpm_tile_slow.lib lpm_tile_fast.lib lpm_tile_typ.lib; do \
+			cmp -s $(TILE_PLACED)/$$file $(TILE_VIEWS)/$$file || cp $(TILE_PLACED)/$$file $(TILE_VIEWS)/ || exit 1; \
+		done; \
+		cmp -s $(TILE_PLACED)/6_final.gds $(TILE_VIEWS)/lpm_tile.gds || cp $(TILE_PLACED)/6_final.gds $(TILE_VIEWS)/lpm_tile.gds; \
 	elif [ -f $(TILE_PLACED)/3_place.odb ]; then \
-		echo "top-tile-view: run-time abstract of the placed tile"; \
-		$(TILE_VIEW_RUN) TILE_VIEW_CORNER=slow TILE_VIEW_LIBS='$$(WC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_slow && \
-		$(TILE_VIEW_RUN) TILE_VIEW_CORNER=fast TILE_VIEW_LIBS='$$(BC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_fast && \
-		$(TILE_VIEW_RUN) TILE_VIEW_CORNER=typ TILE_VIEW_LIBS='$$(TC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_typ; \
+		hash=$$(cat $(TILE_PLACED)/3_place.odb flow/lpm_top/tile_view.tcl constraints/lpm_tile_func.sdc | sha256sum | cut -c1-64); \
+		if [ -f $(TILE_VIEWS)/lpm_tile_typ.lib ] && [ "$$(cat $(TILE_VIEWS)/placed.hash 2>/dev/null)" = "$$hash" ]; then \
+			echo "top-tile-view: run-time abstract of the placed tile, up to date"; \
+		else \
+			echo "top-tile-view: run-time abstract of the placed tile"; \
+			rm -f $(TILE_VIEWS)/placed.hash $(TILE_VIEWS)/lpm_tile.gds && \
+			$(TILE_VIEW_RUN) TILE_VIEW_CORNER=slow TILE_VIEW_LIBS='$$(WC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_slow && \
+			$(TILE_VIEW_RUN) TILE_VIEW_CORNER=fast TILE_VIEW_LIBS='$$(BC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_fast && \
+			$(TILE_VIEW_RUN) TILE_VIEW_CORNER=typ TILE_VIEW_LIBS='$$(TC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_typ && \
+			echo $$hash > $(TILE_VIEWS)/placed.hash; \
+		fi; \
 	else \
 		echo "top-tile-view: no tile abstract and no placed tile in $(TILE_PLACED)" >&2; exit 1; \
 	fi
 
 # Top stages
 # Synthesis runs on its own with the LVT-only list, so that the later stages,
-# which may swap critical cells to SLVT, never redo it with another list. It
-# runs again only when the hash of its inputs changes.
+# which may swap critical cells to SLVT, never redo it with another list. Its
+# hash takes the RTL, the constraints and only the settings that synthesis
+# reads, so that a change to a later stage's settings leaves it alone.
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/lpm_top_func.sdc $(TOP_CONFIG) flow/lpm_top/synth_tiles.tcl
+TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/lpm_top_func.sdc flow/lpm_top/synth_tiles.tcl
+TOP_SYNTH_SETTINGS = grep -E '^export (DESIGN_NAME|PLATFORM|VERILOG_FILES|SYNTH_|ABC_|ADDER_MAP_FILE|ASAP7_USE_VT|CORNER|ADDITIONAL_LIBS)' $(TOP_CONFIG)
+TOP_STAMPS = $(TOP_WORK)/stamps
 
-.PHONY: top-synth top-floorplan top-place top-cts
+.PHONY: top-synth
 top-synth:
 	@test -n "$(TOP_RTL)" || { echo "top-synth: design.json lists no RTL" >&2; exit 1; }
-	@mkdir -p $(TOP_WORK)
-	@hash=$$( { echo '$(TOP_SYNTH_DONT_USE)'; cat $(TOP_SYNTH_INPUTS); } | sha256sum | cut -c1-64 ); \
-	if [ -f $(TOP_RESULTS)/1_2_yosys.v ] && [ "$$(cat $(TOP_WORK)/synth.hash 2>/dev/null)" = "$$hash" ]; then \
+	@mkdir -p $(TOP_STAMPS)
+	@hash=$$( { echo '$(TOP_SYNTH_DONT_USE)'; $(TOP_SYNTH_SETTINGS); cat $(TOP_SYNTH_INPUTS); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TOP_RESULTS)/1_2_yosys.v ] && [ "$$(cat $(TOP_STAMPS)/synth 2>/dev/null)" = "$$hash" ]; then \
 		echo "top-synth: inputs unchanged"; \
 	else \
-		rm -f $(TOP_WORK)/synth.hash && \
+		rm -f $(TOP_STAMPS)/synth && \
 		$(TOP_ORFS) "DONT_USE_CELLS=$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys && \
-		echo $$hash > $(TOP_WORK)/synth.hash; \
+		echo $$hash > $(TOP_STAMPS)/synth; \
 	fi
 
-top-floorplan: top-synth top-tile-view
-	$(TOP_ORFS) "DONT_USE_CELLS=$(TOP_DONT_USE)" do-1_synth do-floorplan
+# Later stages, each redone when the content of its inputs or the stamp of
+# the stage before it changes. The floorplan reads the tile's outline and
+# pins, and every stage from placement on its timing views.
+TOP_TILE_LEF  = $(TILE_VIEWS)/lpm_tile.lef
+TOP_TILE_LIBS = $(addprefix $(TILE_VIEWS)/,lpm_tile_slow.lib lpm_tile_fast.lib lpm_tile_typ.lib)
+TOP_FLOORPLAN_FILES = $(TOP_CONFIG) constraints/lpm_top_func.sdc flow/common/scan.tcl flow/common/scan_enable_tree.tcl \
+	$(addprefix flow/lpm_top/,geometry.tcl outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
+TOP_PLACE_FILES = $(TOP_CONFIG) flow/common/scan.tcl flow/lpm_top/scan_stitch.tcl flow/lpm_top/place_report.tcl
+TOP_CTS_FILES = $(TOP_CONFIG) flow/lpm_top/cts_plan.tcl flow/lpm_top/cts_timing.tcl
+TOP_ROUTE_FILES = $(TOP_CONFIG) flow/lpm_top/global_route.tcl
 
-top-place: top-floorplan
-	$(TOP_ORFS) "DONT_USE_CELLS=$(TOP_DONT_USE)" do-place
+# $(1) stage, $(2) stage before, $(3) inputs, $(4) ORFS targets and settings, $(5) result
+define top_stage
+.PHONY: top-$(1)
+top-$(1): top-$(2)
+	@mkdir -p $(TOP_STAMPS)
+	@hash=$$$$( { cat $(TOP_STAMPS)/$(2); echo '$(TOP_DONT_USE) $(4)'; cat $(sort $(3)); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TOP_STAMPS)/$(1) ] && [ -f $(TOP_RESULTS)/$(5) ] && [ "$$$$(cat $(TOP_STAMPS)/$(1))" = "$$$$hash" ]; then \
+		echo "top-$(1): inputs unchanged"; \
+	else \
+		rm -f $(TOP_STAMPS)/$(1) && $(TOP_ORFS) "DONT_USE_CELLS=$(TOP_DONT_USE)" $(4) && echo $$$$hash > $(TOP_STAMPS)/$(1); \
+	fi
+endef
 
-# The tree starts from the placed database as it stands.
-top-cts:
-	$(TOP_ORFS) "DONT_USE_CELLS=$(TOP_DONT_USE)" do-cts
+top-floorplan: top-tile-view
+$(eval $(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_FILES) $(TOP_TILE_LEF),do-1_synth do-floorplan,2_floorplan.odb))
+$(eval $(call top_stage,place,floorplan,$(TOP_PLACE_FILES) $(TOP_TILE_LIBS),do-place,3_place.odb))
+$(eval $(call top_stage,cts,place,$(TOP_CTS_FILES) $(TOP_TILE_LIBS),do-cts,4_cts.odb))
+$(eval $(call top_stage,route,cts,$(TOP_ROUTE_FILES) $(TOP_TILE_LIBS),do-route,5_route.odb))
+$(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/final.mk $(TILE_VIEWS)/lpm_tile.gds,DESIGN_CONFIG=flow/lpm_top/final.mk do-finish,6_final.odb))
 
 # Own checks
 CHECK_FLOORPLAN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run RUN_SCRIPT=scripts/check_floorplan.tcl
