@@ -67,3 +67,38 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by the flow after placement"
+
+# Register port to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_host.command_request"]
+reason = "Command request level, held until the acknowledge comes back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_host.command_operation", "u_regs_host.command_tile", "u_regs_host.command_bank", "u_regs_host.command_row", "u_regs_host.command_way", "u_regs_host.g_stage[*].stage"]
+reason = "Command fields and staging words stay unchanged while the request is high. The core takes them only on the synchronized request."
+
+# Core to register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_core.command_acknowledge", "u_regs_core.core_busy", "u_regs_core.core_sweeping"]
+reason = "Acknowledge, busy and sweep levels of the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_core.read_data"]
+reason = "The core writes the read words only while its busy level is high, and the register port reads them only while the synchronized busy level is low."
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stages"]
+reason = "Core reset pin, asynchronous at the pin. Its synchronizer has no asynchronous clear, so assertion and release both take two clk edges."
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stages"]
+reason = "Register-port reset pin, asynchronous at the pin. Its synchronizer has no asynchronous clear, so assertion and release both take two reg_clk edges."

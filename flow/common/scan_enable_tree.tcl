@@ -6,7 +6,8 @@
 # the tile's flow, which holds it constant, never buffered it at all. It is
 # split here into a tree of 32-way buffers, with loads grouped by name, which
 # keeps a module's flops together. Placement then puts each buffer among its
-# loads.
+# loads. A net must not share its buffer's name: a netlist written from the
+# database would then declare one name twice, which Yosys refuses.
 set fanout 32
 set block [ord::get_db_block]
 set root_net [[$block findBTerm scan_en] getNet]
@@ -27,7 +28,7 @@ while {[llength $sinks] > $fanout} {
     for {set start 0} {$start < [llength $sinks]} {incr start $fanout} {
         set name "scan_en_tree_${level}_[expr {$start / $fanout}]"
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm Y] connect $net
         foreach pin [lrange $sinks $start [expr {$start + $fanout - 1}]] {
             $pin disconnect
