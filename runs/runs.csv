@@ -15,3 +15,8 @@ top_synth_1,lpm_top,synth,,,,,,12500,50244,428b6ae+,8 contexts per group; tile a
 top_place_1,lpm_top,place,-166.0,-40190,-1.5,,,,51929,428b6ae+,no setup repair before the tree; buffer chain on the arbiter rotation register
 top_cts_1,lpm_top,cts,,,,,,,,428b6ae+,stock tree; tile clock pins at 0.89 to 2.30 ns; repair stuck at -1730 ps; stopped
 top_place_3,lpm_top,place,-8.5,-28.6,-1.2,,,,51644,c20d4de+,setup repair in the detailed-placement hook
+tile_place_5,lpm_tile,place,68.9,0,,,,14948,22094,932ac6f,PLACE_DENSITY 0.42 and own lane pins on the south edge; scan_en tree of 130 buffers; WC ideal clocks
+tile_cts_5,lpm_tile,cts,1.7,0,5.7,,,15097,,932ac6f,placement parasitics after the post-tree repair; 3778 hold buffers; insertion 464 ps and skew 116 ps at WC
+tile_grt_5,lpm_tile,global route,-11.9,-20.5,,0,,15449,,932ac6f,M2 adjustment 0.45; no overflow at 31% usage; 210 more hold buffers; two clock-gate enables still miss
+top_synth_3,lpm_top,synth,,,,,,,50190,932ac6f,with the reset registers and the DRAIN tracker
+top_place_4,lpm_top,place,-5.6,-72.2,-1.2,,,,51861,932ac6f,on the placed tile's views; 1.4% SLVT; scan_en tree nets renamed after placement

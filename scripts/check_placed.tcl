@@ -38,7 +38,10 @@ load_design $stem.odb $stem.sdc
 set block [ord::get_db_block]
 
 # Unconstrained endpoints
-# check_setup answers 1 when the check finds nothing.
+# The flow leaves scan_en free and untimed, and sign-off's functional mode
+# holds it low, so it is held low here too, or every scan enable pin would
+# count. check_setup answers 1 when the check finds nothing.
+set_case_analysis 0 [get_ports scan_en]
 if {![check_setup -verbose -unconstrained_endpoints]} {
     fail "unconstrained endpoints"
 }

@@ -159,10 +159,10 @@ CI_CHECKS := tile-check tile-early top-view-early check-cases
 
 .PHONY: ci ci-bench-tile ci-bench-top top-view-early
 ci-bench-tile:
-	signoff run signoff/lpm_tile.toml --only lock,design,bench,mutants -j 4
+	signoff run signoff/lpm_tile.toml --only lock,design,bench,coverage,mutants -j 4
 
 ci-bench-top:
-	signoff run signoff/lpm_top.toml --only lock,design,bench,mutants -j 4
+	signoff run signoff/lpm_top.toml --only lock,design,bench,coverage,mutants -j 4
 
 top-view-early: top-tile-view
 	$(MAKE) --no-print-directory top-early

@@ -11,7 +11,15 @@ foreach lib $::env(TILE_VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(TILE_VIEW_ODB)
+# A tile whose clock tree is built gives the tree's delay in its arcs, with
+# the port budgets counted from the tree as sign-off counts them.
+if {[info exists ::env(TILE_VIEW_PROPAGATED)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(TILE_VIEW_SDC)
+if {[info exists ::env(TILE_VIEW_PROPAGATED)]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
