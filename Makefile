@@ -46,21 +46,23 @@ $(eval $(call tile_stage,floorplan,synth,$(TILE_CONFIG) flow/common/scan.tcl flo
 $(eval $(call tile_stage,place,floorplan,$(TILE_CONFIG) flow/common/scan.tcl $(addprefix flow/lpm_tile/,place_scan.tcl place_report.tcl),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-place,3_place.odb))
 $(eval $(call tile_stage,cts,place,$(TILE_CONFIG) constraints/lpm_tile_func.sdc flow/lpm_tile/cts_timing.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-cts,4_cts.odb))
 $(eval $(call tile_stage,route,cts,$(TILE_CONFIG) flow/lpm_tile/global_route.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-route,5_route.odb))
-$(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT_USE_CELLS=$(TILE_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish,6_final.odb))
+$(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT_USE_CELLS=$(TILE_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds,6_final.gds))
 
 # Views for the top, each corner in an OpenROAD run of its own
 TILE_ABSTRACT_CORNERS = WC TC BC
 
 .PHONY: tile-abstract
 tile-abstract: tile-final
-	@hash=$$( { cat $(TILE_STAMPS)/final; cat flow/lpm_tile/abstract.tcl constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(TILE_STAMPS)/final; cat flow/lpm_tile/abstract.tcl flow/lpm_tile/clock_insertion.tcl constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(TILE_STAMPS)/abstract ] && [ -f $(TILE_RESULTS)/lpm_tile.lef ] && [ "$$(cat $(TILE_STAMPS)/abstract)" = "$$hash" ]; then \
 		echo "tile-abstract: inputs unchanged"; \
 	else \
 		rm -f $(TILE_STAMPS)/abstract && \
 		for corner in $(TILE_ABSTRACT_CORNERS); do \
 			$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner TILE_ABSTRACT_CORNER=$$corner || exit 1; \
-		done && echo $$hash > $(TILE_STAMPS)/abstract; \
+		done && \
+		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/clock_insertion.tcl RUN_LOG_NAME_STEM=7_clock_insertion && \
+		echo $$hash > $(TILE_STAMPS)/abstract; \
 	fi
 
 # Placement picture, 480 pixels wide

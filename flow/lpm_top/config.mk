@@ -67,4 +67,6 @@ export POST_DETAIL_PLACE_TCL = flow/lpm_top/place_report.tcl
 export PRE_CTS_TCL = flow/lpm_top/cts_plan.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/lpm_top/cts_timing.tcl
+# The tile's clock insertion delay, which the top's tree leads its clock pins by
+export TILE_CLOCK_INSERTION ?= build/lpm_tile/results/asap7/lpm_tile/base/clock_insertion.txt
 export HOLD_SLACK_MARGIN = 15

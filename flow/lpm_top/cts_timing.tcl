@@ -1,27 +1,458 @@
+# Tile insertion delay
+# The tile's timing view counts its clock insertion delay into every arc, so
+# its registers see the clock that much after the tile's clock pin. The tile
+# flow measures it and the top drives each tile clock pin early by as much.
+if {![info exists ::env(TILE_CLOCK_INSERTION)]} {
+    error "cts_timing: TILE_CLOCK_INSERTION does not name the tile's insertion delay file"
+}
+set insertion_file $::env(TILE_CLOCK_INSERTION)
+if {![file readable $insertion_file]} {
+    error "cts_timing: no tile insertion delay in $insertion_file; run the tile's clock tree step first"
+}
+set stream [open $insertion_file]
+set insertion_line [string trim [read $stream]]
+close $stream
+if {![regexp {^insertion_ps (\S+) ([0-9.]+)$} $insertion_line -> slow_corner tile_insertion]} {
+    error "cts_timing: $insertion_file holds '$insertion_line', not 'insertion_ps CORNER VALUE'"
+}
+puts "cts_timing: tile insertion delay $tile_insertion ps at $slow_corner"
+
+# Arrivals
+# Every arrival here is the midpoint of early and late latency, in ps, as
+# the port budgets count it.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+proc pin_arrival {iterm corner} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $arrivals clk $corner]]
+}
+
+proc register_means {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [dict map {corner seconds} $means { sta::time_sta_ui $seconds }]
+}
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Clock buffers
+# A stage is a buffer placed at a point, driving a new clock net.
+proc add_stage {cell name x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set dbu [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set output_net [odb::dbNet_create $block ${name}_clk]
+    $output_net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output_net
+    return $output_net
+}
+
+# Removes a chain of stages and gives its loads back to the chain's input.
+proc remove_stages {names input_net} {
+    set block [ord::get_db_block]
+    if {![llength $names]} {
+        return
+    }
+    set output_net [[[$block findInst [lindex $names end]] findITerm Y] getNet]
+    foreach iterm [clock_sinks $output_net] {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    foreach name $names {
+        set inst [$block findInst $name]
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+
+# Puts a chain of count stages between input_net and the given loads, all at
+# one point, and returns the names of its instances.
+proc add_delay_chain {cell prefix count x y input_net loads} {
+    set names {}
+    set net $input_net
+    for {set stage 0} {$stage < $count} {incr stage} {
+        lappend names ${prefix}_$stage
+        set net [add_stage $cell ${prefix}_$stage $x $y $net]
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $names
+}
+
+# New buffers are placed where they were made, then legalized.
+proc update_arrivals {} {
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+proc stage_count {delay stage_delay} {
+    return [expr {max(0, int(round($delay / $stage_delay)))}]
+}
+
+# SRAM clock pins on register leaves
+# Each next-hop SRAM gets a leaf buffer of its own beside its clock pin, fed
+# from the net that feeds the register leaf nearest to it, so that it is
+# clocked with the registers around it.
+set leaves {}
+set tree_nets [list $clock_net]
+while {[llength $tree_nets]} {
+    set net [lindex $tree_nets end]
+    set tree_nets [lrange $tree_nets 0 end-1]
+    foreach iterm [clock_sinks $net] {
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match BUF* $cell]} {
+            # The builder's dummy loads drive nothing.
+            set output_net [[$inst findITerm Y] getNet]
+            if {$output_net ne "NULL"} {
+                lappend tree_nets $output_net
+            }
+        } elseif {[string match *DFF* $cell] || [string match SDF* $cell]} {
+            dict set leaves [$net getName] $net
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set buffer_cell BUFx12_ASAP7_75t_L
+foreach pin $::cts_plan_ram_pins {
+    lassign $pin inst_name term_name
+    set iterm [[$block findInst $inst_name] findITerm $term_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    dict for {name net} $leaves {
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $driver
+            set nearest_distance $distance
+        }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    set leaf [add_stage $buffer_cell ${inst_name}_clock_leaf [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] $feed]
+    $iterm connect $leaf
+    puts "cts_timing: $inst_name/$term_name on a leaf from [$feed getName]"
+}
+
+# Tile clock trunks
+# Tile clock pins that lie close together share a trunk of buffers from the
+# clock port, first north, then east or west, one buffer every trunk_step
+# um. Each pin then has a driver of its own beside it, and any delay that
+# it needs goes in ahead of that driver.
+set trunk_step 100.0
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set port_x [expr {$port_x / double($dbu)}]
+set port_y [expr {$port_y / double($dbu)}]
+set groups {}
+foreach pin $::cts_plan_tile_pins {
+    lassign $pin inst_name term_name
+    set iterm [[$block findInst $inst_name] findITerm $term_name]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex [lindex $groups $index] 0] first_iterm first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) < 40.0} {
+            lset groups $index end+1 [list $iterm $x $y]
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        lappend groups [list [list $iterm $x $y]]
+    }
+}
+set trunk_index 0
+set tile_drivers {}
+foreach members $groups {
+    set end_x 0.0
+    set end_y 0.0
+    foreach member $members {
+        set end_x [expr {$end_x + [lindex $member 1] / [llength $members]}]
+        set end_y [expr {$end_y + [lindex $member 2] / [llength $members]}]
+    }
+    set rise [expr {abs($end_y - $port_y)}]
+    set length [expr {$rise + abs($end_x - $port_x)}]
+    set stages [expr {max(2, int(ceil($length / $trunk_step)) + 1)}]
+    set net $clock_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set along [expr {$stage == 0 ? 2.0 : $length * $stage / ($stages - 1)}]
+        if {$along <= $rise} {
+            set x $port_x
+            set y [expr {$port_y + ($end_y > $port_y ? $along : -$along)}]
+        } else {
+            set x [expr {$port_x + ($end_x > $port_x ? 1 : -1) * ($along - $rise)}]
+            set y $end_y
+        }
+        set net [add_stage $buffer_cell tile_clock_trunk${trunk_index}_$stage $x $y $net]
+    }
+    foreach member $members {
+        lassign $member iterm x y
+        set name [[$iterm getInst] getName]_clock_driver
+        $iterm connect [add_stage $buffer_cell $name $x $y $net]
+        dict set tile_drivers $iterm [list $name $net $x $y {}]
+    }
+    incr trunk_index
+}
+
+proc tile_arrivals {drivers corner} {
+    set arrivals {}
+    foreach iterm [dict keys $drivers] {
+        dict set arrivals $iterm [pin_arrival $iterm $corner]
+    }
+    return $arrivals
+}
+
+# Register tree delay
+# The registers' mean arrival must be the tile pins' arrival plus the tile's
+# insertion delay. If the trunks are too slow for that, a delay chain at the
+# root holds back the whole register tree. The chain shifts every register
+# alike, so the mean follows the arrival at the root buffers.
+update_arrivals
+set arrivals [tile_arrivals $tile_drivers $slow_corner]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set untuned_mean [dict get [register_means clk] $slow_corner]
+set root_loads {}
+foreach iterm [clock_sinks $clock_net] {
+    if {![string match tile_clock_trunk* [[$iterm getInst] getName]]} {
+        lappend root_loads $iterm
+    }
+}
+set root_x 0.0
+set root_y 0.0
+foreach iterm $root_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set root_x [expr {$root_x + $x / double($dbu) / [llength $root_loads]}]
+    set root_y [expr {$root_y + $y / double($dbu) / [llength $root_loads]}]
+}
+set register_mean $untuned_mean
+set root_chain {}
+set stage_cell BUFx4_ASAP7_75t_L
+set stage_delay 20.0
+for {set round 0} {$round < 3} {incr round} {
+    set shortfall [expr {$latest + $tile_insertion - $register_mean}]
+    set count [expr {max(0, [llength $root_chain] + int(round($shortfall / $stage_delay)))}]
+    if {$count == [llength $root_chain]} {
+        break
+    }
+    remove_stages $root_chain $clock_net
+    set root_chain [add_delay_chain $stage_cell clock_root_delay $count $root_x $root_y $clock_net $root_loads]
+    update_arrivals
+    set register_mean [dict get [register_means clk] $slow_corner]
+    if {$count > 0} {
+        set stage_delay [expr {max(5.0, ($register_mean - $untuned_mean) / $count)}]
+    }
+    puts [format "cts_timing: root delay chain of %d, register mean %.1f ps, latest tile pin %.1f ps" $count $register_mean $latest]
+}
+
+# Tile pin delay
+# Each tile pin that is early against the target gets a delay chain ahead
+# of its driver, with a second pass to correct the first.
+set target [expr {$register_mean - $tile_insertion}]
+for {set round 0} {$round < 2} {incr round} {
+    set changed 0
+    dict for {iterm driver} $tile_drivers {
+        lassign $driver name trunk_net x y chain
+        set count [expr {max(0, [llength $chain] + int(round(($target - [dict get $arrivals $iterm]) / $stage_delay)))}]
+        if {$count == [llength $chain]} {
+            continue
+        }
+        set driver_input [[[ord::get_db_block] findInst $name] findITerm A]
+        remove_stages $chain $trunk_net
+        set chain [add_delay_chain $stage_cell ${name}_delay $count $x $y $trunk_net [list $driver_input]]
+        dict set tile_drivers $iterm [list $name $trunk_net $x $y $chain]
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+    update_arrivals
+    set arrivals [tile_arrivals $tile_drivers $slow_corner]
+}
+
+# Register-port clock balance
+# The builder balances the reg_clk registers behind clock gates against the
+# free ones only coarsely, and its leaves came out up to 120 ps apart,
+# which put the register port's registers outside the port-skew bar. Each
+# leaf that is early against the latest gets a delay chain ahead of its
+# driver.
+proc leaf_means {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set sums {}
+    dict for {pin corners} $pins {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        dict lappend sums [$driver getInst] [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    return [dict map {driver values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+set leaf_arrivals [leaf_means reg_clk $slow_corner]
+set latest_leaf [tcl::mathfunc::max {*}[dict values $leaf_arrivals]]
+dict for {driver mean} $leaf_arrivals {
+    set count [stage_count [expr {$latest_leaf - $mean}] $stage_delay]
+    if {$count == 0} {
+        continue
+    }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    lassign [$driver getLocation] x y
+    add_delay_chain $stage_cell [$driver getName]_delay $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$input getNet] [list $input]
+    puts [format "cts_timing: reg_clk leaf [$driver getName] at %.1f ps, %d stages ahead of it" $mean $count]
+}
+
+update_arrivals
+
+# Constraints again
 # Port budgets count from the built tree, so the constraints are read again
 # before timing repair, which the clock tree step leaves to this hook.
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-# Tile clock arrivals
-# The tree is to reach the tile clock pins early by the tile's insertion
-# delay. This pass only records where the tree puts them, as the mean of
-# early and late arrival at each corner, once timing is brought up to date
-# with the constraints just read.
-sta::worst_slack_cmd max
-set report [open $::env(REPORTS_DIR)/4_tile_clock_arrivals.rpt w]
-foreach inst [get_cells -filter "ref_name == lpm_tile" *] {
-    set pin [get_pins [get_full_name $inst]/clk]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict for {clock corners} $arrivals {
-        dict for {corner seconds} $corners {
-            puts $report [format "%s %s %s %.1f ps" [get_full_name $pin] $clock $corner [sta::time_sta_ui $seconds]]
+# Port registers
+# The registers that a port reaches through logic alone, found forwards
+# from inputs and backwards from outputs. Tile pins count as ports here.
+proc is_register {inst} {
+    set cell [[$inst getMaster] getName]
+    return [expr {[string match *DFF* $cell] || [string match SDF* $cell]}]
+}
+
+proc port_registers {nets direction} {
+    set seen {}
+    set registers {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen $net]} {
+            continue
         }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {$direction eq "forward"} {
+                if {![$iterm isInputSignal] || [string match ICG* [[$inst getMaster] getName]]} {
+                    continue
+                }
+            } elseif {![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[is_register $inst]} {
+                if {[[$iterm getMTerm] getName] ni {CLK SE}} {
+                    dict set registers [$inst getName] 1
+                }
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL"} {
+                    continue
+                }
+                if {($direction eq "forward" && [$other isOutputSignal]) || ($direction eq "backward" && [$other isInputSignal])} {
+                    lappend nets $next
+                }
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+
+proc port_nets {ports} {
+    set nets {}
+    foreach port $ports {
+        lappend nets [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    }
+    return $nets
+}
+
+set tile_inputs {}
+set tile_outputs {}
+foreach pin $::cts_plan_tile_pins {
+    foreach iterm [[$block findInst [lindex $pin 0]] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {clk scan_en}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lappend tile_inputs $net
+        } elseif {[$iterm isOutputSignal]} {
+            lappend tile_outputs $net
+        }
+    }
+}
+set interfaces [list \
+    keys clk [port_registers [port_nets $key_inputs] forward] \
+    results clk [port_registers [port_nets $result_outputs] backward] \
+    tile_lanes clk [port_registers [lsort -unique $tile_inputs] backward] \
+    tile_responses clk [port_registers [lsort -unique $tile_outputs] forward] \
+    register_requests reg_clk [port_registers [port_nets $host_inputs] forward] \
+    register_replies reg_clk [port_registers [port_nets $host_outputs] backward]]
+
+# Clock plan report
+set report [open $::env(REPORTS_DIR)/4_top_clock_plan.rpt w]
+puts $report "tile insertion delay [format %.1f $tile_insertion] ps at $slow_corner, from $insertion_file"
+puts $report "root delay chain [llength $root_chain] x $stage_cell, register mean before it [format %.1f $untuned_mean] ps at $slow_corner"
+puts $report ""
+set means {}
+foreach clock {clk reg_clk} {
+    dict set means $clock [register_means $clock]
+    dict for {corner mean} [dict get $means $clock] {
+        puts $report [format "register mean  %-8s %-3s %7.1f ps" $clock $corner $mean]
+    }
+}
+puts $report ""
+puts $report "clock pin                                 corner  arrival  mean - arrival"
+foreach pin [concat $::cts_plan_tile_pins $::cts_plan_ram_pins] {
+    set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+    foreach corner [dict keys [dict get $means clk]] {
+        set arrival [pin_arrival $iterm $corner]
+        puts $report [format "%-42s %-3s %8.1f %8.1f" [join $pin /] $corner $arrival [expr {[dict get $means clk $corner] - $arrival}]]
+    }
+}
+puts $report ""
+puts $report "port registers      clock    corner  count  earliest  latest  (from the mean, ps)"
+foreach {interface clock registers} $interfaces {
+    set arrivals {}
+    foreach name $registers {
+        set pin [sta::find_pin $name/CLK]
+        dict for {pin_clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+            dict for {corner seconds} $corners {
+                dict lappend arrivals $corner [expr {[sta::time_sta_ui $seconds] - [dict get $means $clock $corner]}]
+            }
+        }
+    }
+    dict for {corner offsets} $arrivals {
+        puts $report [format "%-19s %-8s %-6s %6d %9.1f %7.1f" $interface $clock $corner [llength $offsets] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     }
 }
 close $report
 
+# Timing repair
 repair_timing_helper
 detailed_placement
 check_placement -verbose

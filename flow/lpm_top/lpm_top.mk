@@ -104,7 +104,7 @@ $(eval $(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_FILES) $(TOP_TILE_LEF),d
 $(eval $(call top_stage,place,floorplan,$(TOP_PLACE_FILES) $(TOP_TILE_LIBS),do-place,3_place.odb))
 $(eval $(call top_stage,cts,place,$(TOP_CTS_FILES) $(TOP_TILE_LIBS),do-cts,4_cts.odb))
 $(eval $(call top_stage,route,cts,$(TOP_ROUTE_FILES) $(TOP_TILE_LIBS),do-route,5_route.odb))
-$(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/final.mk $(TILE_VIEWS)/lpm_tile.gds,DESIGN_CONFIG=flow/lpm_top/final.mk do-finish,6_final.odb))
+$(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/final.mk $(TILE_VIEWS)/lpm_tile.gds,DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds,6_final.gds))
 
 # Own checks
 CHECK_FLOORPLAN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run RUN_SCRIPT=scripts/check_floorplan.tcl
