@@ -176,7 +176,10 @@ proc scan_drive_output {port flop buffer_master} {
     set driver_inst [$driver getInst]
     if {[string match TIE* [[$driver_inst getMaster] getName]]} {
         set tie $driver_inst
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "scan_out_buffer_$port"]
+        # A bus bit's brackets in an instance name read as a bit select in
+        # the netlist and the SPEF, so they become underscores.
+        regsub -all {[][]} "scan_out_buffer_$port" _ buffer_name
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $buffer_name]
         $buffer setLocation {*}[$flop getLocation]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $flop_net

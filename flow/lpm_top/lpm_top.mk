@@ -123,6 +123,16 @@ top-channels:
 	$(TOP_ORFS) run RUN_SCRIPT=flow/lpm_top/write_floorplan_def.tcl RUN_LOG_NAME_STEM=floorplan_def
 	python3 scripts/channel_tracks.py --tile-lef $(TILE_VIEWS)/lpm_tile.lef --floorplan $(TOP_RESULTS)/2_floorplan.def
 
+# Placement picture, 480 pixels wide
+TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) \
+	$(TILE_VIEWS)/lpm_tile.lef
+
+.PHONY: top-picture
+top-picture:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/lpm_top/write_place_def.tcl RUN_LOG_NAME_STEM=place_def
+	python3 flow/lpm_tile/picture.py --def $(TOP_RESULTS)/3_place.def --lef $(TOP_PICTURE_LEFS) \
+		--png $(TOP_WORK)/reports/asap7/lpm_top/base/3_place.png --width 480
+
 # Early sign-off of the constraints
 .PHONY: tile-early top-early
 tile-early:

@@ -1,0 +1,3 @@
+# Placed DEF for the picture
+read_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
