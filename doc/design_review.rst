@@ -252,6 +252,12 @@ clear-start guard, clock-gate enables of single queue slots held open, and the t
 configuration capture enables. No bench run shows them yet, and we have
 not shown whether the held-open gates change more than power.
 
+Coverage of the twelve runs leaves a few lines unreached. The parity error
+counters are never driven to saturation (0xFFFF), which the interface
+requires; a run would need more than 65,535 bad responses in one tile. The
+default arms of the command engine's and the register side's state cases
+cannot be reached from the ports.
+
 The overflow assertion in ``lpm_bank_queue`` is judged from the first cycle,
 so a simulation started from random register values can stop on it before
 the reset reaches the tile. The sign-off bench starts from zeros and is not

@@ -20,3 +20,7 @@ tile_cts_5,lpm_tile,cts,1.7,0,5.7,,,15097,,932ac6f,placement parasitics after th
 tile_grt_5,lpm_tile,global route,-11.9,-20.5,,0,,15449,,932ac6f,M2 adjustment 0.45; no overflow at 31% usage; 210 more hold buffers; two clock-gate enables still miss
 top_synth_3,lpm_top,synth,,,,,,,50190,932ac6f,with the reset registers and the DRAIN tracker
 top_place_4,lpm_top,place,-5.6,-72.2,-1.2,,,,51861,932ac6f,on the placed tile's views; 1.4% SLVT; scan_en tree nets renamed after placement
+tile_drt_5,lpm_tile,detailed route,,,,,0,,,932ac6f,converged in 7 iterations and 1 h 54 min on 8 threads (13610 2841 2231 117 7 4 4 0)
+tile_final_5,lpm_tile,final,-153.8,-33107,,,,15449,27439,932ac6f,flow's final report on the extracted layout; GDS merged with the SRAM models empty
+top_cts_4,lpm_top,cts,,,,,,,,e85ada8,planned tree on tile views from the globally routed tile; tile pins 457 to 474 ps ahead of the register mean at WC against 464.4 ps
+targets_1,both,targets,,,,,,,,45c4ce3,tile 6_final and top 3_place; geometry and SLVT pass; cross-level clock edge fails as the top has no tree; tile insertion 427.3 ps at WC

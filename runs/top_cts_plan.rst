@@ -1,0 +1,65 @@
+Top clock tree to the plan
+==========================
+
+The top's tree must reach the four tile clock pins early by the tile's
+insertion delay, so that the tile's registers and the top's see the clock
+together. The stock tree did not: it put the tile pins anywhere from 0.89 to
+2.30 ns and its repair stopped at -1.73 ns (``top_cts_1`` in runs.csv).
+
+What the stage does
+-------------------
+
+``flow/lpm_top/cts_plan.tcl`` (before the tree) sets the clock wire
+estimate to M5 and takes the four tile and four next-hop SRAM clock pins
+off ``clk``, so the builder makes a register tree alone.
+``flow/lpm_top/cts_timing.tcl`` (after it) hangs each SRAM on a leaf of its
+own beside the nearest register leaf, drives the tile pins from two trunks
+of buffers from the clock port, delays the register tree's root by a chain
+so that the registers' mean arrival is the tile pins' arrival plus the
+tile's insertion delay, balances the ``reg_clk`` leaves, writes
+``4_top_clock_plan.rpt``, and then repairs timing. The tile's insertion
+delay, 464.4 ps at WC, comes from ``flow/lpm_tile/clock_insertion.tcl`` on
+the tile's tree.
+
+Run
+---
+
+The top placed at 932ac6f (``top_place_4``), with the tile's views written
+from its globally routed database with the clock propagated
+(``build/lpm_top/tile_view_grt``), through ORFS ``do-cts`` on 6 threads.
+The plan's report, before timing repair:
+
+.. code-block:: text
+
+   tile insertion delay 464.4 ps at WC
+   root delay chain 16 x BUFx4_ASAP7_75t_L, register mean before it 330.2 ps at WC
+   register mean  clk      WC    741.2 ps
+   register mean  clk      BC    439.8 ps
+   u_tile_3/clk   WC     266.9    474.4
+   u_tile_0/clk   WC     283.9    457.3
+   u_tile_0/clk   BC     172.0    267.7
+   u_nexthop.g_macro\[0\].u_ram.u_macro/clk   WC     781.0    -39.7
+   tile_lanes          clk      WC        549       7.0    38.4
+   tile_responses      clk      WC        505       6.5    34.2
+   register_requests   reg_clk  WC         44     -13.9    95.4
+
+Reading
+-------
+
+At WC every tile pin is early by 457 to 474 ps against the 464.4 ps
+target. At BC the gap is 268 to 280 ps against the tile's own 306 ps there,
+because the root chain's delay shrinks more from WC to BC than the tile's
+tree does, so at BC the tile's registers run 26 to 38 ps behind the top's.
+The next-hop SRAMs are clocked about 40 ps after the register mean, and a
+few register-port request registers 95 ps after theirs. The register mean
+of 741 ps at WC is far above the specification's estimate of about 430 ps,
+because the tile's own tree carries 464 ps, of which about 200 ps is a
+delay chain that the tile's tree builder put at its root.
+
+The setup and hold repair that follows in the same stage was still running
+when this record was written; a trial of the same hooks on a copy of the
+earlier placement ended at setup WNS -88.7 ps on scan ports of the tiles,
+hold clean at both corners, with 3,976 hold buffers, after 94 minutes.
+
+Next: a tile tree without the root delay chain, which shortens both trees
+by about 200 ps, and a balance at BC as well as WC.
