@@ -1,6 +1,11 @@
 Nausori-LPM outline
 ===================
 
+The RTL is frozen at commit 932ac6f. Its last changes were those that the
+second review's cases called for (design review R14 and R16). A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded with it.
+
 The outline is fixed at RTL freeze from the synthesized area and the
 specification's floorplan rules: a die of 2.5 to 1 with the long side
 east-west, a notch in the northeast corner a third of the die's width by

@@ -24,3 +24,5 @@ tile_drt_5,lpm_tile,detailed route,,,,,0,,,932ac6f,converged in 7 iterations and
 tile_final_5,lpm_tile,final,-153.8,-33107,,,,15449,27439,932ac6f,flow's final report on the extracted layout; GDS merged with the SRAM models empty
 top_cts_4,lpm_top,cts,,,,,,,,e85ada8,planned tree on tile views from the globally routed tile; tile pins 457 to 474 ps ahead of the register mean at WC against 464.4 ps
 targets_1,both,targets,,,,,,,,45c4ce3,tile 6_final and top 3_place; geometry and SLVT pass; cross-level clock edge fails as the top has no tree; tile insertion 427.3 ps at WC
+signoff_tile_1,lpm_tile,sign-off,-153.8,-33110,-7.0,,0,4112,27439,45c4ce3,whole run; SIGNOFF FAIL; 21 checks pass; fails slack electrical clocks parasitics power ir; runs/signoff_tile_1.rst
+flat_timing_1,both,flat timing,-167.4,,-20.5,,,,,45c4ce3,placed top without tree or SPEF and routed tile; FAIL for want of the top's parasitics; figures inside the tiles
