@@ -26,3 +26,4 @@ top_cts_4,lpm_top,cts,,,,,,,,e85ada8,planned tree on tile views from the globall
 targets_1,both,targets,,,,,,,,45c4ce3,tile 6_final and top 3_place; geometry and SLVT pass; cross-level clock edge fails as the top has no tree; tile insertion 427.3 ps at WC
 signoff_tile_1,lpm_tile,sign-off,-153.8,-33110,-7.0,,0,4112,27439,45c4ce3,whole run; SIGNOFF FAIL; 21 checks pass; fails slack electrical clocks parasitics power ir; runs/signoff_tile_1.rst
 flat_timing_1,both,flat timing,-167.4,,-20.5,,,,,45c4ce3,placed top without tree or SPEF and routed tile; FAIL for want of the top's parasitics; figures inside the tiles
+signoff_tile_2,lpm_tile,sign-off,-153.8,-33110,-7.0,,,,,45c4ce3,parasitics slack electrical clocks power ir after renaming four scan buffers in place; parasitics and power pass; IR drop VDD 1.39% against 1.0%; 50.3 mW

@@ -32,7 +32,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% | `make top-channels` on top_place_4 |
 | tile clock insertion and skew | (own figure) | routed: 427.3 ps insertion, 176.3 ps skew at WC; port registers up to 66.5 ps from the mean against sign-off's 50 ps | targets_1, signoff_tile_1 |
 | top tile-clock lead | tile pins early by the tile's insertion delay | 457 to 474 ps early at WC against 464.4 ps | top_cts_4, runs/top_cts_plan.rst |
-| static IR drop per rail | 3% (1.0% tile, 2.0% top) | see signoff_tile_1 | signoff_tile_1 |
+| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile: VDD 1.39% (miss), VSS within 1.0%; 50.3 mW on the workload; top not routed | signoff_tile_2, runs/signoff_tile_2.rst |
 | ECO for the kit's late release | no banned cell, 90% of cells in place | not started | |
 | sign-off | SIGNOFF PASS at every level | tile: SIGNOFF FAIL, misses in signoff/pending; top: not run, not routed | signoff_tile_1 |
 
@@ -43,14 +43,14 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 Closed:
 
 - the specification, interface, design review (R1 to R16), outline and integration notes in doc/, and the reference models (`make model`);
-- the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL with coverage of 99.2% of lines and 98.9% of branches (signoff_tile_1, and the top's in `make ci`);
+- the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL; coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile, and the mutant check catches 27 of 30 and 15 of 20 at the top, 28 of 30 and 14 of 20 in the tile (CI trial at e85ada8 and signoff_tile_1);
 - the tile through routing with no violation, fill and GDS, its abstract and timing views one corner a run, and a whole `signoff run` on it;
 - the top through synthesis, floorplan, placement and its planned clock tree;
 - the own checks: four-state reset simulation (Icarus), scan flush through every chain, channel track loads, floorplan and placement checks, the targets check (`make targets`) and the flat timing script (`make flat-timing`), each seen to fail on a bad input in tests/cases/.
 
 Open, each with its figure in signoff/pending or above:
 
-- The tile misses sign-off on setup (-153.8 ps), hold (-7.0 ps), slew and capacitance, clock port skew and clock slew, and parasitics on four scan output nets whose buffer names held brackets (now fixed in the flow, not yet rebuilt). signoff/pending lists every miss with its figure.
+- The tile misses sign-off on setup (-153.8 ps), hold (-7.0 ps), slew and capacitance, clock port skew and clock slew, and VDD drop (1.39% against 1.0%). signoff/pending lists every miss with its figure. Parasitics and power passed once four scan output buffers, whose names held a bus bit's brackets, were renamed in place on the final database (signoff_tile_2); the flow now writes those names without brackets, and the tile has not been rebuilt with it.
 - The top is not routed, so it has no GDS and no sign-off run, and flat timing has no final netlist of the top to read.
 - The top's clock tree runs 741 ps deep at WC, since the tile's tree carries a 200 ps delay chain at its root.
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
