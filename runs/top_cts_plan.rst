@@ -56,10 +56,22 @@ of 741 ps at WC is far above the specification's estimate of about 430 ps,
 because the tile's own tree carries 464 ps, of which about 200 ps is a
 delay chain that the tile's tree builder put at its root.
 
-The setup and hold repair that follows in the same stage was still running
-when this record was written; a trial of the same hooks on a copy of the
-earlier placement ended at setup WNS -88.7 ps on scan ports of the tiles,
-hold clean at both corners, with 3,976 hold buffers, after 94 minutes.
+The setup repair that follows in the same stage ended after about 80
+minutes with four endpoints still missing, all scan ports of the tiles:
+
+.. code-block:: text
+
+       final |      23 |     493 |      135 |      0 |    30 |    +0.0% |  -76.892 |     -135.1 |     -189.4 |      4 | u_tile_0/scan_in[0]
+   [INFO RSZ-0046] Found 3215 endpoints with hold violations.
+
+The tile and top clock paths part at the clock port, so the 5% derate on
+about 1.5 ns of clock path that they do not share costs some 75 ps on
+every path between a top register and a tile register; the scan inputs of
+the tiles, which have the least slack of those, carry it. Hold repair on
+3,215 endpoints was still running when this record was written. A trial of
+the same hooks on a copy of the earlier placement ended at setup WNS
+-88.7 ps, hold clean at both corners, with 3,976 hold buffers, after 94
+minutes.
 
 Next: a tile tree without the root delay chain, which shortens both trees
 by about 200 ps, and a balance at BC as well as WC.

@@ -12,7 +12,7 @@ The RTL is frozen at commit 932ac6f, with the last changes that review cases cal
 
 ## Targets
 
-Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. Figures without a commit of their own come from commit 932ac6f, the frozen RTL, with the flow files as they stood for that run.
+Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. Every figure here is from the frozen RTL of commit 932ac6f; runs/runs.csv gives the commit of the flow files for each run, and the README's figures stand as of the commit that last changed it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Closed:
 - the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL; coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile, and the mutant check catches 27 of 30 and 15 of 20 at the top, 28 of 30 and 14 of 20 in the tile (CI trial at e85ada8 and signoff_tile_1);
 - the tile through routing with no violation, fill and GDS, its abstract and timing views one corner a run, and a whole `signoff run` on it;
 - the top through synthesis, floorplan, placement and its planned clock tree;
-- the own checks: four-state reset simulation (Icarus), scan flush through every chain, channel track loads, floorplan and placement checks, the targets check (`make targets`) and the flat timing script (`make flat-timing`), each seen to fail on a bad input in tests/cases/.
+- the own checks: four-state reset simulation (Icarus, FOUR-STATE PASS), the scan flush (SCAN PASS on the tile's four chains of its final netlist, and on all 24 chains of the placed top with the routed tile's netlist in its four tiles), channel track loads, floorplan and placement checks, the targets check (`make targets`) and the flat timing script (`make flat-timing`), each seen to fail on a bad input in tests/cases/.
 
 Open, each with its figure in signoff/pending or above:
 
