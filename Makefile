@@ -65,6 +65,12 @@ tile-abstract: tile-final
 		echo $$hash > $(TILE_STAMPS)/abstract; \
 	fi
 
+# Repair of the routed tile on its extracted parasitics, a trial stage that
+# writes 6_eco.odb beside the final database (runs/tile_eco_1.rst)
+.PHONY: tile-eco
+tile-eco: tile-final
+	$(TILE_ORFS) "DONT_USE_CELLS=$(TILE_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
+
 # Placement picture, 480 pixels wide
 TILE_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 

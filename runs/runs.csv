@@ -29,3 +29,4 @@ flat_timing_1,both,flat timing,-167.4,,-20.5,,,,,45c4ce3,placed top without tree
 signoff_tile_2,lpm_tile,sign-off,-153.8,-33110,-7.0,,,,,45c4ce3,parasitics slack electrical clocks power ir after renaming four scan buffers in place; parasitics and power pass; IR drop VDD 1.39% against 1.0%; 50.3 mW
 scan_shift_2,both,scan shift,,,,,,,,34fa84e,SCAN PASS: tile 4 chains of 997 and 998 on its final netlist; top 24 chains (16 tile chains of 997 and 998, 7 top core chains of 1423 and 1424, one reg_clk chain of 231) on the placed top with the routed tile
 ci_trial_2,both,ci,,,,,,,,d96dd2c,make ci on a clean clone with an empty HOME: 8 passed 0 failed in 1255 s
+tile_eco_1,lpm_tile,eco trial,9.1,0,4.0,,,,,34fa84e,repair of the routed tile on extracted parasitics; estimates after repair; detailed route stopped on DRT-1231 at a scan enable pin; no database written

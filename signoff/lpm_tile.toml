@@ -1,10 +1,13 @@
 include = "signoff/lpm_tile.limits.toml"
 design = "designs/lpm_tile.json"
 
+[vars]
+tile_results = "build/lpm_tile/results/asap7/lpm_tile/base"
+
 [files]
-synth = "build/lpm_tile/results/asap7/lpm_tile/base/1_2_yosys.v"
-odb = "build/lpm_tile/results/asap7/lpm_tile/base/6_final.odb"
-gds = "build/lpm_tile/results/asap7/lpm_tile/base/6_final.gds"
+synth = "$tile_results/1_2_yosys.v"
+odb = "$tile_results/6_final.odb"
+gds = "$tile_results/6_final.gds"
 
 [[mode]]
 name = "func"
