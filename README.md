@@ -4,7 +4,7 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 ![Routed lpm_tile: SRAM macros grey, flops blue, other cells green](doc/img/lpm_tile_final.png)
 
-The picture is the routed tile, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level. The tile is routed with GDS; the top is placed and has its planned clock tree, but is not routed.
+The picture is the routed tile, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level. The tile is routed with GDS; the top is placed and its planned clock tree is built, but it is not routed.
 
 ## RTL freeze
 
@@ -45,14 +45,15 @@ Closed:
 - the specification, interface, design review (R1 to R16), outline and integration notes in doc/, and the reference models (`make model`);
 - the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL; coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile, and the mutant check catches 27 of 30 and 15 of 20 at the top, 28 of 30 and 14 of 20 in the tile (CI trial at e85ada8 and signoff_tile_1);
 - the tile through routing with no violation, fill and GDS, its abstract and timing views one corner a run, and a whole `signoff run` on it;
-- the top through synthesis, floorplan, placement and its planned clock tree;
+- the top through synthesis, floorplan and placement, and its planned clock tree built;
 - the own checks: four-state reset simulation (Icarus, FOUR-STATE PASS), the scan flush (SCAN PASS on the tile's four chains of its final netlist, and on all 24 chains of the placed top with the routed tile's netlist in its four tiles), channel track loads, floorplan and placement checks, the targets check (`make targets`) and the flat timing script (`make flat-timing`), each seen to fail on a bad input in tests/cases/.
 
 Open, each with its figure in signoff/pending or above:
 
 - The tile misses sign-off on setup (-153.8 ps), hold (-7.0 ps), slew and capacitance, clock port skew and clock slew, and VDD drop (1.39% against 1.0%). signoff/pending lists every miss with its figure. Parasitics and power passed once four scan output buffers, whose names held a bus bit's brackets, were renamed in place on the final database (signoff_tile_2); the flow now writes those names without brackets, and the tile has not been rebuilt with it.
 - The top is not routed, so it has no GDS and no sign-off run, and flat timing has no final netlist of the top to read.
-- The top's clock tree runs 741 ps deep at WC, since the tile's tree carries a 200 ps delay chain at its root.
+- The top's planned tree is built (tile pins 457 to 474 ps ahead of the register mean at WC against 464.4 ps), but its stage's timing repair had not finished at this landing: setup repair ended at -76.9 ps on four tile scan inputs, and hold repair of 3,215 endpoints was still running (runs/top_cts_plan.rst). The tree runs 741 ps deep at WC, since the tile's own tree carries a 200 ps delay chain at its root.
+- A first repair of the routed tile (`make tile-eco`, runs/tile_eco_1.rst) met setup on estimates (+9.1 ps) but its detailed route stopped on a pin without an access point (DRT-1231); no repaired database exists.
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
 - Mutants that survive are listed in doc/design_review.rst; each still wants a better test.
 - The ECO for the kit's late release is not started.
