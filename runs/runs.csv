@@ -30,3 +30,4 @@ signoff_tile_2,lpm_tile,sign-off,-153.8,-33110,-7.0,,,,,45c4ce3,parasitics slack
 scan_shift_2,both,scan shift,,,,,,,,34fa84e,SCAN PASS: tile 4 chains of 997 and 998 on its final netlist; top 24 chains (16 tile chains of 997 and 998, 7 top core chains of 1423 and 1424, one reg_clk chain of 231) on the placed top with the routed tile
 ci_trial_2,both,ci,,,,,,,,d96dd2c,make ci on a clean clone with an empty HOME: 8 passed 0 failed in 1255 s
 tile_eco_1,lpm_tile,eco trial,9.1,0,4.0,,,,,34fa84e,repair of the routed tile on extracted parasitics; estimates after repair; detailed route stopped on DRT-1231 at a scan enable pin; no database written
+top_cts_4b,lpm_top,cts,-76.9,-135.1,14.6,,,,59340,e85ada8,the planned tree's stage finished: setup misses on four tile scan inputs; hold met with 5452 hold buffers; 7200 s on 6 threads

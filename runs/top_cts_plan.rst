@@ -67,11 +67,22 @@ minutes with four endpoints still missing, all scan ports of the tiles:
 The tile and top clock paths part at the clock port, so the 5% derate on
 about 1.5 ns of clock path that they do not share costs some 75 ps on
 every path between a top register and a tile register; the scan inputs of
-the tiles, which have the least slack of those, carry it. Hold repair on
-3,215 endpoints was still running when this record was written. A trial of
-the same hooks on a copy of the earlier placement ended at setup WNS
--88.7 ps, hold clean at both corners, with 3,976 hold buffers, after 94
-minutes.
+the tiles, which have the least slack of those, carry it. Hold repair then
+met hold at both corners with 5,452 buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 5452 hold buffers.
+   worst slack max -76.89
+   worst slack min 14.62
+   4_1_cts                         7200           2597 e162677544ae1d8e9ba4
+
+The stage took two hours on 6 threads beside other runs, and left 59,340
+cells. The 5,452 hold buffers follow from the same unshared clock path:
+at the fast corner the tiles' registers run 26 to 38 ps behind the top's,
+and each top-to-tile path needs that much delay. A tile tree without its
+root delay chain shortens the unshared path, and with it both the setup
+loss and the hold buffers.
 
 Next: a tile tree without the root delay chain, which shortens both trees
 by about 200 ps, and a balance at BC as well as WC.

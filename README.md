@@ -31,7 +31,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | outline | 2.5 to 1, northeast notch a third by a half | 695.25 x 278.10 um, 2.500 to 1, notch 231.75 x 139.05 um | doc/outline.rst, targets_1 |
 | channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% | `make top-channels` on top_place_4 |
 | tile clock insertion and skew | (own figure) | routed: 427.3 ps insertion, 176.3 ps skew at WC; port registers up to 66.5 ps from the mean against sign-off's 50 ps | targets_1, signoff_tile_1 |
-| top tile-clock lead | tile pins early by the tile's insertion delay | 457 to 474 ps early at WC against 464.4 ps | top_cts_4, runs/top_cts_plan.rst |
+| top tile-clock lead | tile pins early by the tile's insertion delay | 457 to 474 ps early at WC against 464.4 ps; after the tree: setup WNS -76.9 ps, hold +14.6 ps, placement parasitics | top_cts_4, top_cts_4b, runs/top_cts_plan.rst |
 | static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile: VDD 1.39% (miss), VSS within 1.0%; 50.3 mW on the workload; top not routed | signoff_tile_2, runs/signoff_tile_2.rst |
 | ECO for the kit's late release | no banned cell, 90% of cells in place | not started | |
 | sign-off | SIGNOFF PASS at every level | tile: SIGNOFF FAIL, misses in signoff/pending; top: not run, not routed | signoff_tile_1 |
@@ -52,7 +52,7 @@ Open, each with its figure in signoff/pending or above:
 
 - The tile misses sign-off on setup (-153.8 ps), hold (-7.0 ps), slew and capacitance, clock port skew and clock slew, and VDD drop (1.39% against 1.0%). signoff/pending lists every miss with its figure. Parasitics and power passed once four scan output buffers, whose names held a bus bit's brackets, were renamed in place on the final database (signoff_tile_2); the flow now writes those names without brackets, and the tile has not been rebuilt with it.
 - The top is not routed, so it has no GDS and no sign-off run, and flat timing has no final netlist of the top to read.
-- The top's planned tree is built (tile pins 457 to 474 ps ahead of the register mean at WC against 464.4 ps), but its stage's timing repair had not finished at this landing: setup repair ended at -76.9 ps on four tile scan inputs, and hold repair of 3,215 endpoints was still running (runs/top_cts_plan.rst). The tree runs 741 ps deep at WC, since the tile's own tree carries a 200 ps delay chain at its root.
+- The top's planned tree misses setup by 76.9 ps on four tile scan inputs after its stage's repair, with hold met at +14.6 ps by 5,452 hold buffers (top_cts_4b, runs/top_cts_plan.rst). The tree runs 741 ps deep at WC, since the tile's own tree carries a 200 ps delay chain at its root, and the unshared clock path between the levels costs both the setup and the hold buffers.
 - A first repair of the routed tile (`make tile-eco`, runs/tile_eco_1.rst) met setup on estimates (+9.1 ps) but its detailed route stopped on a pin without an access point (DRT-1231); no repaired database exists.
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
 - Mutants that survive are listed in doc/design_review.rst; each still wants a better test.
