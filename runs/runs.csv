@@ -31,3 +31,5 @@ scan_shift_2,both,scan shift,,,,,,,,34fa84e,SCAN PASS: tile 4 chains of 997 and 
 ci_trial_2,both,ci,,,,,,,,d96dd2c,make ci on a clean clone with an empty HOME: 8 passed 0 failed in 1255 s
 tile_eco_1,lpm_tile,eco trial,9.1,0,4.0,,,,,34fa84e,repair of the routed tile on extracted parasitics; estimates after repair; detailed route stopped on DRT-1231 at a scan enable pin; no database written
 top_cts_4b,lpm_top,cts,-76.9,-135.1,14.6,,,,59340,e85ada8,the planned tree's stage finished: setup misses on four tile scan inputs; hold met with 5452 hold buffers; 7200 s on 6 threads
+targets_2,both,targets,,,,,,,169096,3c0f980,tile 6_final and top 4_cts with the tile views from its globally routed database; tile pins at 302 to 329 ps at WC; lane and response registers of both levels within 59.6 and 74.5 ps of their common mean at WC (own bar 30 ps); SLVT 1.37% over the design
+ci_trial_3,both,ci,,,,,,,,126bc3b,make ci on a clean clone with an empty HOME: 8 passed 0 failed in 1246 s

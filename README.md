@@ -25,13 +25,14 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | throughput | at most 2.0 cycles per lookup | 1.651 | bench `+test=workload` (signoff_tile_1 and `make ci`) |
 | latency without contention | at most 55 cycles | 54 | bench `+test=latency` |
 | standard cells at synthesis | about 106,000 (4 x 22,000 + 18,000) | 139,750 (4 x 22,390 + 50,190) | tile_synth_q8, top_synth_3 |
-| SLVT cells | at most 25% | tile 0.95% of 27,439 routed; top 1.41% of 51,861 placed | `make targets` (targets_1) |
+| SLVT cells | at most 25% | tile 0.95% of 27,439 routed; top 1.41% of 51,861 placed; 1.37% of 169,096 over the design with the top's tree | `make targets` (targets_1, targets_2) |
 | tile starting utilization | 54% | 54.0% | `make tile-check` |
 | channels between tiles | at most 12 um | 11.976 um west, 11.964 um north | `make targets` (targets_1) |
 | outline | 2.5 to 1, northeast notch a third by a half | 695.25 x 278.10 um, 2.500 to 1, notch 231.75 x 139.05 um | doc/outline.rst, targets_1 |
 | channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% | `make top-channels` on top_place_4 |
 | tile clock insertion and skew | (own figure) | routed: 427.3 ps insertion, 176.3 ps skew at WC; port registers up to 66.5 ps from the mean against sign-off's 50 ps | targets_1, signoff_tile_1 |
 | top tile-clock lead | tile pins early by the tile's insertion delay | 457 to 474 ps early at WC against 464.4 ps; after the tree: setup WNS -76.9 ps, hold +14.6 ps, placement parasitics | top_cts_4, top_cts_4b, runs/top_cts_plan.rst |
+| port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 59.6 ps and response registers within 74.5 ps of their common mean at WC (miss) | `make targets` on the top's tree (targets_2) |
 | static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile: VDD 1.39% (miss), VSS within 1.0%; 50.3 mW on the workload; top not routed | signoff_tile_2, runs/signoff_tile_2.rst |
 | ECO for the kit's late release | no banned cell, 90% of cells in place | not started | |
 | sign-off | SIGNOFF PASS at every level | tile: SIGNOFF FAIL, misses in signoff/pending; top: not run, not routed | signoff_tile_1 |
