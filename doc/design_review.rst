@@ -219,38 +219,88 @@ and SLVT use under 25%.
 Known weaknesses
 ----------------
 
-The mutant check (``signoff run signoff/lpm_top.toml --only mutants``,
-commit c20d4de) caught 27 of 30 mutants over all modules and 15 of 20 in
-control logic. These survive, and each still wants a better test.
+The mutant check on the current bench (``signoff run
+signoff/lpm_top.toml --only mutants``) catches 27 of 30 mutants over all
+modules and 17 of 20 in control logic. Two mutants that used to survive
+are now caught by ``+test=reset_core``. They let the register side load
+the ``CMD`` way or bank field from the register inputs after it had taken
+the request. The run now holds an ``ENTRY_WRITE`` across ``rst_n``, so
+that the core takes it only when the sweep ends, and cuts its handshake
+with ``reg_rst_n`` just before that while the inputs show another ``CMD``
+write. The entry must then be written as issued or not at all, and every
+slot that a mix of the two commands' fields would name must stay empty.
+With either mutant the entry lands in another slot.
+
+The survivors below cannot be caught from the top's ports, as explained
+for each.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why the bench misses it
+     - why no bench run can catch it
    * - ``lpm_context_group`` best-match valid stuck at 1 in the index mask
-     - No bench run shows a difference, and we have not yet found an input
-       sequence that would.
-   * - ``lpm_round_robin`` mask bit inverted in a next-hop macro's arbiter
-     - Only fairness changes. The bench bounds how many results may overtake
-       a waiting lookup, and this mutant stays within the bound.
-   * - ``lpm_ready_picker`` rotation bit inverted
-     - As above, for a lane group's ready picker.
-   * - ``lpm_tile`` configuration capture enable stuck at 1 or inverted (two)
-     - By our reading, the top holds the ``cfg_`` fields stable between
-       operations, so capturing them every cycle gives the same result.
+       (group 2, context 1, bit 3)
+     - On a miss the index reaches only the next-hop stage, which reads no
+       macro for a miss and returns a zero next hop. Bit 3 does not even
+       select the macro. No output can change, but the proof does not
+       finish on the whole top within its time.
+   * - ``lpm_round_robin`` mask bit 0 inverted in next-hop macro 3's arbiter
+     - Group 0 then takes that macro whenever it asks. The arbiter still
+       grants one request in every cycle with a request, so only the order
+       of results changes, and the interface leaves that order free. The
+       ``backpressure`` and ``drain`` runs give the same longest wait with
+       and without it.
+   * - ``lpm_ready_picker`` pointer bit 4 inverted in group 1's step picker
+     - Only the order in which the group's contexts take their steps
+       changes, and the specification sets no order there. The longest
+       wait in the ``backpressure`` run grows from 87 to 98 results, inside
+       the bench's bound of 173. A tighter bound would rest on an
+       arbitration order that the specification does not state.
+   * - ``lpm_tile`` configuration capture enable stuck at 1 (tile 1,
+       ``config_bank``) or inverted (tile 0, ``config_op``)
+     - A tile uses the captured fields only in the cycle of an operation,
+       because the top never sends one that has to wait. It sends entry
+       operations only to an idle bank that it holds, and nothing while a
+       tile sweeps. The top also keeps each field stable for at least two
+       cycles before an operation, so capturing every cycle, or in the
+       cycle before, gives the same values.
    * - ``lpm_tile_config`` stage writes not held off during the sweep
-     - The top never sends a stage write while a tile sweeps.
-   * - ``lpm_regs_host`` command field capture enables stuck at 1 (two)
-     - The fields are only used while the command is pending, when the host
-       holds them.
+       (tile 2)
+     - The top sends nothing to a tile until its sweep has ended.
 
 The tile's own draw (``signoff run signoff/lpm_tile.toml --only mutants``,
-commit 6501506 with the tile's bench running all ten runs) caught 28 of 30
-and 14 of 20. Its survivors are a clear sequencing register held on, the
-clear-start guard, clock-gate enables of single queue slots held open, and the tile's
-configuration capture enables. No bench run shows them yet, and we have
-not shown whether the held-open gates change more than power.
+with the same bench) still catches 28 of 30 and 14 of 20. Its survivors
+cannot be caught from the top's ports either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no bench run can catch it
+   * - ``clearing`` stuck at 1
+     - The tile then also acknowledges at the end of the sweep after a
+       reset. That acknowledge reaches the top in the cycle in which the
+       tile's busy level falls, and the top reads tile acknowledges only
+       while a command runs, which is never during a sweep.
+   * - Clear start not held off during a sweep
+     - The top never sends a clear to a sweeping tile.
+   * - Clock-gate enable held open on a single queue slot (four mutants,
+       banks 0, 1 and 2)
+     - A slot whose gate stays open loads zeros in a cycle in which it
+       neither shifts nor takes a lane. While the bank runs, such a slot
+       is empty or about to be emptied. Its contents matter only while a
+       sweep holds the bank with probes queued. The top empties every bank
+       before a clear, a reset empties the queues, and no probe is sent
+       until the sweep ends. From the top's ports these mutants change only
+       power.
+   * - ``lpm_tile`` capture enable inverted for ``config_word`` and
+       ``config_bank``
+     - As for the top's draw.
+
+A bench on the tile's own ports could reach most of these cases (a probe
+or a stage write during a sweep), but the interface does not yet say what
+the tile does with them, because the top never sends them.
 
 Coverage of the twelve runs leaves a few lines unreached. The parity error
 counters are never driven to saturation (0xFFFF), which the interface

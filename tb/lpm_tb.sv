@@ -1046,6 +1046,113 @@ module lpm_tb;
       #(0.02);
   endtask
 
+  // Delay from the end of a core reset to the first rise of key_ready,
+  // which comes when the clearing sweep ends
+  real ready_watch_start = -1.0;
+  real ready_rise_delay = 0.0;
+
+  always @(posedge key_ready) begin
+    if (ready_watch_start >= 0.0) begin
+      ready_rise_delay = $realtime - ready_watch_start;
+      ready_watch_start = -1.0;
+    end
+  end
+
+  // Global bank of a command word
+  function automatic int command_bank(logic [31:0] word);
+    return 4 * int'(word[5:4]) + int'(word[7:6]);
+  endfunction
+
+  // An ENTRY_WRITE pending across rst_n reaches the core while it sweeps,
+  // and the core takes it when the sweep ends. Here reg_rst_n cuts its
+  // handshake so that the cut spans the end of the sweep, and the register
+  // inputs show another CMD write throughout. The core may carry out the
+  // pending command as issued or drop it with the handshake. Every other
+  // entry stays as the sweep left it, so no field of the other command may
+  // reach an entry.
+  task automatic pending_cut_at_sweep_end(real sweep_ns);
+    route_t route;
+    logic [76:0] word;
+    logic [127:0] entry;
+    logic [127:0] seen;
+    logic [31:0] issued;
+    logic [31:0] other;
+    int bank;
+    int row;
+    int way;
+    real release_time;
+    real edge_time;
+    real cut_time;
+    if (sweep_ns < SWEEP_CYCLES * period_ns)
+      fail_now($sformatf("key_ready rise after the last core reset measured at %0.1f ns, shorter than the sweep", sweep_ns));
+    route = '{vrf: 12'h0A5, len: 32, addr: random64() & prefix_mask(32), index: nexthop_pool[1]};
+    word = key_word(route.vrf, route.addr, 32);
+    entry = entry_bits(word, 1'b1, 1'b1, route.index, 32);
+    slot_for(word, bank, row, way);
+    issued = command_word(OP_ENTRY_WRITE, bank, row, way);
+    other = command_word(OP_ENTRY_WRITE, bank ^ 5, row ^ 8'h5A, 1 - way);
+    stage(entry);
+    reg_step();
+    fork
+      command(OP_ENTRY_WRITE, bank, row, way);
+      begin
+        @(posedge reg_clk);
+        #(0.1);
+        clear_of_core_edge();
+        core_reset_assert();
+        core_release_at(10, period_ns * 0.6);
+        release_time = $realtime;
+
+        // The register side enters reset at the fourth reg_clk edge after
+        // the pin falls. The pin falls 12 to 16 ns before key_ready is
+        // expected to rise, so the core takes the request while the cut
+        // is under way and the other command has been on the inputs for
+        // two edges.
+        do begin
+          @(posedge reg_clk);
+          edge_time = $realtime;
+        end while (edge_time < release_time + sweep_ns - 16.0);
+        #(0.3);
+        clear_of_core_edge();
+        cut_time = $realtime;
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        reg_cut = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = ADDR_CMD;
+        reg_wdata = other;
+        repeat (RESET_MIN_EDGES + 1) @(posedge reg_clk);
+        #(reg_period_ns * 0.6);
+        reg_rst_n = 1'b1;
+        reg_cut = 1'b0;
+      end
+    join
+    after_core_reset();
+
+    // The issued entry, or nothing, and every slot named by a mix of the
+    // two commands' fields still empty
+    entry_read(bank, row, way, seen);
+    $display("INFO ENTRY_WRITE pending across rst_n, reg_rst_n fell %0.1f ns before key_ready was expected to rise: %s",
+             release_time + sweep_ns - cut_time, seen === entry ? "carried out" : "dropped");
+    if (seen !== entry)
+      expect_equal(seen, 128'd0, "entry of an ENTRY_WRITE cut by reg_rst_n at the end of the sweep");
+    for (int mix = 1; mix < 16; mix++) begin
+      logic [31:0] mixed = issued;
+      if (mix[0])
+        mixed[5:4] = other[5:4];
+      if (mix[1])
+        mixed[7:6] = other[7:6];
+      if (mix[2])
+        mixed[15:8] = other[15:8];
+      if (mix[3])
+        mixed[16] = other[16];
+      entry_read(command_bank(mixed), int'(mixed[15:8]), int'(mixed[16]), seen);
+      expect_equal(seen, 128'd0, $sformatf("entry bank %0d row %0d way %0d after a cut ENTRY_WRITE to bank %0d row %0d way %0d",
+                                           command_bank(mixed), mixed[15:8], mixed[16], bank, row, way));
+    end
+    entry_write(bank, row, way, 128'd0);
+  endtask
+
   // Core reset run, in mid-traffic
   task automatic test_reset_core();
     logic [11:0] vrfs[$] = '{12'h0A1, 12'h0A2};
@@ -1147,6 +1254,7 @@ module lpm_tb;
         core_reset_assert();
         core_release_at(10, period_ns * 0.6);
         release_time = $realtime;
+        ready_watch_start = release_time;
       end
     join
     checks++;
@@ -1163,6 +1271,7 @@ module lpm_tb;
     for (int i = 0; i < 200; i++)
       key_push_for_routes(15, vrfs);
     drain(3000);
+    pending_cut_at_sweep_end(ready_rise_delay);
 
     // The sweep after rst_n zeroes every macro
     spread_fill(12'h0A4);
