@@ -44,32 +44,47 @@ endef
 $(eval $(call tile_stage,synth,,$(TILE_RTL) constraints/lpm_tile_func.sdc $(TILE_CONFIG),"DONT_USE_CELLS=$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
 $(eval $(call tile_stage,floorplan,synth,$(TILE_CONFIG) flow/common/scan.tcl flow/common/scan_enable_tree.tcl constraints/lpm_tile_func.sdc $(addprefix flow/lpm_tile/,floorplan_size.tcl floorplan_scan.tcl pins.tcl macros.tcl pdn.tcl),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-floorplan,2_floorplan.odb))
 $(eval $(call tile_stage,place,floorplan,$(TILE_CONFIG) flow/common/scan.tcl $(addprefix flow/lpm_tile/,place_scan.tcl place_report.tcl),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-place,3_place.odb))
-$(eval $(call tile_stage,cts,place,$(TILE_CONFIG) constraints/lpm_tile_func.sdc flow/lpm_tile/cts_timing.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-cts,4_cts.odb))
+$(eval $(call tile_stage,cts,place,$(TILE_CONFIG) constraints/lpm_tile_func.sdc flow/lpm_tile/cts_plan.tcl flow/lpm_tile/cts_timing.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-cts,4_cts.odb))
 $(eval $(call tile_stage,route,cts,$(TILE_CONFIG) flow/lpm_tile/global_route.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-route,5_route.odb))
 $(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT_USE_CELLS=$(TILE_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds,6_final.gds))
+
+# Repair of the routed tile on its extracted parasitics (eco variant)
+# flow/lpm_tile/eco_repair.tcl reads the base variant's routed database and
+# parasitics and writes the eco variant's 5_route.odb, which the flow then
+# fills, reports and writes to GDS. The tile is signed off, and the top
+# reads its views, from the eco variant.
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/lpm_tile/eco
+TILE_ORFS_ECO    = $(TILE_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TILE_DONT_USE)"
+
+.PHONY: tile-eco
+tile-eco: tile-final
+	@mkdir -p $(TILE_STAMPS)
+	@hash=$$( { cat $(TILE_STAMPS)/final; echo '$(TILE_SETTINGS)'; cat flow/lpm_tile/eco_repair.tcl flow/lpm_tile/global_route.tcl flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TILE_STAMPS)/eco ] && [ -f $(TILE_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(TILE_STAMPS)/eco)" = "$$hash" ]; then \
+		echo "tile-eco: inputs unchanged"; \
+	else \
+		rm -f $(TILE_STAMPS)/eco $(TILE_ECO_RESULTS)/5_route.odb && mkdir -p $(TILE_ECO_RESULTS) && \
+		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco TILE_ECO_SOURCE=../$(TILE_VARIANT) && \
+		$(TILE_ORFS_ECO) DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds && \
+		echo $$hash > $(TILE_STAMPS)/eco; \
+	fi
 
 # Views for the top, each corner in an OpenROAD run of its own
 TILE_ABSTRACT_CORNERS = WC TC BC
 
 .PHONY: tile-abstract
-tile-abstract: tile-final
-	@hash=$$( { cat $(TILE_STAMPS)/final; cat flow/lpm_tile/abstract.tcl flow/lpm_tile/clock_insertion.tcl constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
-	if [ -f $(TILE_STAMPS)/abstract ] && [ -f $(TILE_RESULTS)/lpm_tile.lef ] && [ "$$(cat $(TILE_STAMPS)/abstract)" = "$$hash" ]; then \
+tile-abstract: tile-eco
+	@hash=$$( { cat $(TILE_STAMPS)/eco; cat flow/lpm_tile/abstract.tcl flow/lpm_tile/clock_insertion.tcl constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TILE_STAMPS)/abstract ] && [ -f $(TILE_ECO_RESULTS)/lpm_tile.lef ] && [ "$$(cat $(TILE_STAMPS)/abstract)" = "$$hash" ]; then \
 		echo "tile-abstract: inputs unchanged"; \
 	else \
 		rm -f $(TILE_STAMPS)/abstract && \
 		for corner in $(TILE_ABSTRACT_CORNERS); do \
-			$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner TILE_ABSTRACT_CORNER=$$corner || exit 1; \
+			$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner TILE_ABSTRACT_CORNER=$$corner || exit 1; \
 		done && \
-		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/clock_insertion.tcl RUN_LOG_NAME_STEM=7_clock_insertion && \
+		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/clock_insertion.tcl RUN_LOG_NAME_STEM=7_clock_insertion CLOCK_INSERTION_STAGE=final && \
 		echo $$hash > $(TILE_STAMPS)/abstract; \
 	fi
-
-# Repair of the routed tile on its extracted parasitics, a trial stage that
-# writes 6_eco.odb beside the final database (runs/tile_eco_1.rst)
-.PHONY: tile-eco
-tile-eco: tile-final
-	$(TILE_ORFS) "DONT_USE_CELLS=$(TILE_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
 
 # Placement picture, 480 pixels wide
 TILE_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)

@@ -3,7 +3,7 @@
 FLAT_TIMING_OUT  := build/flat_timing
 FLAT_TIMING_CASE := tests/cases/flat_timing
 FLAT_CASE_OUT    := $(FLAT_TIMING_OUT)/case
-FLAT_TILE_FINAL  := build/lpm_tile/results/asap7/lpm_tile/base
+FLAT_TILE_FINAL  := build/lpm_tile/results/asap7/lpm_tile/eco
 
 .PHONY: flat-timing flat-timing-case
 

@@ -5,7 +5,8 @@ TILE_VIEWS    ?= build/lpm_top/tile_view
 TARGETS_STAGE ?= 6_final
 TARGETS_WORK  ?= build/targets
 
-TARGETS_TILE_ODB ?= build/lpm_tile/results/asap7/lpm_tile/base/$(TARGETS_STAGE).odb
+# The final tile is the repaired one (eco variant); earlier stages are in base.
+TARGETS_TILE_ODB ?= build/lpm_tile/results/asap7/lpm_tile/$(if $(filter 6_final,$(TARGETS_STAGE)),eco,base)/$(TARGETS_STAGE).odb
 TARGETS_TOP_ODB  ?= build/lpm_top/results/asap7/lpm_top/base/$(TARGETS_STAGE).odb
 
 # Each level runs in an OpenROAD session of its own, with the functional

@@ -3,11 +3,12 @@ design = "designs/lpm_tile.json"
 
 [vars]
 tile_results = "build/lpm_tile/results/asap7/lpm_tile/base"
+tile_final = "build/lpm_tile/results/asap7/lpm_tile/eco"
 
 [files]
 synth = "$tile_results/1_2_yosys.v"
-odb = "$tile_results/6_final.odb"
-gds = "$tile_results/6_final.gds"
+odb = "$tile_final/6_final.odb"
+gds = "$tile_final/6_final.gds"
 
 [[mode]]
 name = "func"

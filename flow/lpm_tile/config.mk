@@ -62,7 +62,17 @@ export POST_GLOBAL_PLACE_TCL      = $(TILE_FLOW_DIR)/place_scan.tcl
 export POST_DETAIL_PLACE_TCL      = $(TILE_FLOW_DIR)/place_report.tcl
 export TILE_SCAN_CHAINS           = 4
 
+# Repair margins
+# On the first routed tile, long lane nets that global-route estimates kept
+# under the 320 ps slew limit reached 685 ps once extracted, and setup fell
+# from -11.9 ps to -153.8 ps (runs/signoff_tile_1.rst). Repair now overfixes
+# slew and capacitance and leaves setup slack in hand.
+export SLEW_MARGIN        = 30
+export CAP_MARGIN         = 10
+export SETUP_SLACK_MARGIN = 20
+
 # Clock tree
+export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/cts_plan.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_timing.tcl
 export HOLD_SLACK_MARGIN      = 6

@@ -68,5 +68,5 @@ export PRE_CTS_TCL = flow/lpm_top/cts_plan.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/lpm_top/cts_timing.tcl
 # The tile's clock insertion delay, which the top's tree leads its clock pins by
-export TILE_CLOCK_INSERTION ?= build/lpm_tile/results/asap7/lpm_tile/base/clock_insertion.txt
+export TILE_CLOCK_INSERTION ?= $(TILE_VIEWS)/clock_insertion.txt
 export HOLD_SLACK_MARGIN = 15

@@ -9,9 +9,11 @@ TOP_WORK    := build/lpm_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/lpm_top/base
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/lpm_top/base
 TILE_VIEWS  ?= $(TOP_WORK)/tile_view
+TILE_VIEWS_IDEAL ?= $(TOP_WORK)/tile_view_ideal
 TILE_WORK   ?= build/lpm_tile
 TILE_PLACED := $(TILE_WORK)/results/asap7/lpm_tile/base
 TILE_LOGS   := $(TILE_WORK)/logs/asap7/lpm_tile/base
+TILE_ROUTED := $(TILE_WORK)/results/asap7/lpm_tile/eco
 
 # Same Vt plan as the tile: synthesis maps to LVT alone, no flop is SLVT,
 # and no flop lacks a scan twin.
@@ -23,33 +25,66 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Tile views
 # The tile's own abstract is used once the tile flow has written it. Until
-# then the top takes a run-time abstract of the placed tile.
+# then the top takes a run-time abstract of the tile after its clock tree,
+# with the tree's delay in its arcs, or failing that of the placed tile.
+# Each corner is written in an OpenROAD run of its own. The tile's clock
+# insertion delay, which the top's tree leads the tile clock pins by, comes
+# with the view.
+#
+# Placement runs with ideal clocks, and a view with the tile's tree in its
+# arcs then reads wrongly there: OpenSTA takes the view's clock tree delay
+# off its input checks (222.8 ps on a tile's scan_in[1]), while its
+# clock-to-output arcs carry the tree (453 ps on resp_valid[0] against 170
+# without it). Placement therefore reads a view of the placed tile, written
+# without a tree (TILE_VIEWS_IDEAL), as the earlier placements did.
 TILE_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=flow/lpm_top/tile_view.tcl TILE_ABSTRACT=1 \
-	TILE_VIEW_ODB=$(TILE_PLACED)/3_place.odb TILE_VIEW_SDC=constraints/lpm_tile_func.sdc
+	TILE_VIEW_SDC=constraints/lpm_tile_func.sdc
+TILE_VIEW_CORNER_RUNS = \
+	$(TILE_VIEW_RUN) $$view_args TILE_VIEW_CORNER=slow TILE_VIEW_LIBS='$$(WC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_slow && \
+	$(TILE_VIEW_RUN) $$view_args TILE_VIEW_CORNER=fast TILE_VIEW_LIBS='$$(BC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_fast && \
+	$(TILE_VIEW_RUN) $$view_args TILE_VIEW_CORNER=typ TILE_VIEW_LIBS='$$(TC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_typ
 
 .PHONY: top-tile-view
 top-tile-view:
 	@mkdir -p $(TILE_VIEWS)
-	@if [ -f $(TILE_PLACED)/lpm_tile.lef ] && [ -f $(TILE_PLACED)/lpm_tile_slow.lib ] && [ -f $(TILE_PLACED)/6_final.gds ]; then \
+	@if [ -f $(TILE_ROUTED)/lpm_tile.lef ] && [ -f $(TILE_ROUTED)/lpm_tile_slow.lib ] && [ -f $(TILE_ROUTED)/6_final.gds ] && [ -f $(TILE_ROUTED)/clock_insertion.txt ]; then \
 		echo "top-tile-view: the routed tile's abstract"; \
-		for file in lpm_tile.lef lpm_tile_slow.lib lpm_tile_fast.lib lpm_tile_typ.lib; do \
-			cmp -s $(TILE_PLACED)/$$file $(TILE_VIEWS)/$$file || cp $(TILE_PLACED)/$$file $(TILE_VIEWS)/ || exit 1; \
+		for file in lpm_tile.lef lpm_tile_slow.lib lpm_tile_fast.lib lpm_tile_typ.lib clock_insertion.txt; do \
+			cmp -s $(TILE_ROUTED)/$$file $(TILE_VIEWS)/$$file || cp $(TILE_ROUTED)/$$file $(TILE_VIEWS)/ || exit 1; \
 		done; \
-		cmp -s $(TILE_PLACED)/6_final.gds $(TILE_VIEWS)/lpm_tile.gds || cp $(TILE_PLACED)/6_final.gds $(TILE_VIEWS)/lpm_tile.gds; \
-	elif [ -f $(TILE_PLACED)/3_place.odb ]; then \
-		hash=$$(cat $(TILE_PLACED)/3_place.odb flow/lpm_top/tile_view.tcl constraints/lpm_tile_func.sdc | sha256sum | cut -c1-64); \
-		if [ -f $(TILE_VIEWS)/lpm_tile_typ.lib ] && [ "$$(cat $(TILE_VIEWS)/placed.hash 2>/dev/null)" = "$$hash" ]; then \
-			echo "top-tile-view: run-time abstract of the placed tile, up to date"; \
+		rm -f $(TILE_VIEWS)/view.hash; \
+		cmp -s $(TILE_ROUTED)/6_final.gds $(TILE_VIEWS)/lpm_tile.gds || cp $(TILE_ROUTED)/6_final.gds $(TILE_VIEWS)/lpm_tile.gds; \
+	elif [ -f $(TILE_PLACED)/4_cts.odb ] || [ -f $(TILE_PLACED)/3_place.odb ]; then \
+		if [ -f $(TILE_PLACED)/4_cts.odb ]; then \
+			stage=cts; view_odb=$(TILE_PLACED)/4_cts.odb; view_args="TILE_VIEW_ODB=$$view_odb TILE_VIEW_PROPAGATED=1"; \
 		else \
-			echo "top-tile-view: run-time abstract of the placed tile"; \
-			rm -f $(TILE_VIEWS)/placed.hash $(TILE_VIEWS)/lpm_tile.gds && \
-			$(TILE_VIEW_RUN) TILE_VIEW_CORNER=slow TILE_VIEW_LIBS='$$(WC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_slow && \
-			$(TILE_VIEW_RUN) TILE_VIEW_CORNER=fast TILE_VIEW_LIBS='$$(BC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_fast && \
-			$(TILE_VIEW_RUN) TILE_VIEW_CORNER=typ TILE_VIEW_LIBS='$$(TC_NLDM_LIB_FILES) $$(RAM_LIB)' RUN_LOG_NAME_STEM=tile_view_typ && \
-			echo $$hash > $(TILE_VIEWS)/placed.hash; \
+			stage=place; view_odb=$(TILE_PLACED)/3_place.odb; view_args="TILE_VIEW_ODB=$$view_odb"; \
+		fi; \
+		hash=$$(cat $$view_odb flow/lpm_top/tile_view.tcl flow/lpm_tile/clock_insertion.tcl constraints/lpm_tile_func.sdc | sha256sum | cut -c1-64); \
+		if [ -f $(TILE_VIEWS)/lpm_tile_typ.lib ] && [ "$$(cat $(TILE_VIEWS)/view.hash 2>/dev/null)" = "$$stage $$hash" ]; then \
+			echo "top-tile-view: run-time abstract of the tile after $$stage, up to date"; \
+		else \
+			echo "top-tile-view: run-time abstract of the tile after $$stage"; \
+			rm -f $(TILE_VIEWS)/view.hash $(TILE_VIEWS)/lpm_tile.gds $(TILE_VIEWS)/clock_insertion.txt && \
+			$(TILE_VIEW_CORNER_RUNS) && \
+			if [ $$stage = cts ]; then \
+				$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/clock_insertion.tcl RUN_LOG_NAME_STEM=7_clock_insertion_cts \
+					CLOCK_INSERTION_FILE=$(abspath $(TILE_VIEWS))/clock_insertion.txt || exit 1; \
+			fi && \
+			echo "$$stage $$hash" > $(TILE_VIEWS)/view.hash; \
 		fi; \
 	else \
 		echo "top-tile-view: no tile abstract and no placed tile in $(TILE_PLACED)" >&2; exit 1; \
+	fi
+	@mkdir -p $(TILE_VIEWS_IDEAL)
+	@test -f $(TILE_PLACED)/3_place.odb || { echo "top-tile-view: no placed tile in $(TILE_PLACED)" >&2; exit 1; }
+	@view_args="TILE_VIEW_ODB=$(TILE_PLACED)/3_place.odb TILE_VIEWS=$(TILE_VIEWS_IDEAL)"; \
+	hash=$$(cat $(TILE_PLACED)/3_place.odb flow/lpm_top/tile_view.tcl constraints/lpm_tile_func.sdc | sha256sum | cut -c1-64); \
+	if [ -f $(TILE_VIEWS_IDEAL)/lpm_tile_typ.lib ] && [ "$$(cat $(TILE_VIEWS_IDEAL)/view.hash 2>/dev/null)" = "$$hash" ]; then \
+		echo "top-tile-view: ideal-clock view of the placed tile, up to date"; \
+	else \
+		echo "top-tile-view: ideal-clock view of the placed tile"; \
+		rm -f $(TILE_VIEWS_IDEAL)/view.hash && $(TILE_VIEW_CORNER_RUNS) && echo $$hash > $(TILE_VIEWS_IDEAL)/view.hash; \
 	fi
 
 # Top stages
@@ -83,7 +118,7 @@ TOP_TILE_LIBS = $(addprefix $(TILE_VIEWS)/,lpm_tile_slow.lib lpm_tile_fast.lib l
 TOP_FLOORPLAN_FILES = $(TOP_CONFIG) constraints/lpm_top_func.sdc flow/common/scan.tcl flow/common/scan_enable_tree.tcl \
 	$(addprefix flow/lpm_top/,geometry.tcl outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
 TOP_PLACE_FILES = $(TOP_CONFIG) flow/common/scan.tcl flow/lpm_top/scan_stitch.tcl flow/lpm_top/place_report.tcl
-TOP_CTS_FILES = $(TOP_CONFIG) flow/lpm_top/cts_plan.tcl flow/lpm_top/cts_timing.tcl
+TOP_CTS_FILES = $(TOP_CONFIG) flow/lpm_top/cts_plan.tcl flow/lpm_top/cts_timing.tcl $(TILE_VIEWS)/clock_insertion.txt
 TOP_ROUTE_FILES = $(TOP_CONFIG) flow/lpm_top/global_route.tcl
 
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) ORFS targets and settings, $(5) result
@@ -101,7 +136,8 @@ endef
 
 top-floorplan: top-tile-view
 $(eval $(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_FILES) $(TOP_TILE_LEF),do-1_synth do-floorplan,2_floorplan.odb))
-$(eval $(call top_stage,place,floorplan,$(TOP_PLACE_FILES) $(TOP_TILE_LIBS),do-place,3_place.odb))
+TOP_TILE_IDEAL_LIBS = $(addprefix $(TILE_VIEWS_IDEAL)/,lpm_tile_slow.lib lpm_tile_fast.lib lpm_tile_typ.lib)
+$(eval $(call top_stage,place,floorplan,$(TOP_PLACE_FILES) $(TOP_TILE_IDEAL_LIBS),do-place TILE_VIEWS=$(TILE_VIEWS_IDEAL),3_place.odb))
 $(eval $(call top_stage,cts,place,$(TOP_CTS_FILES) $(TOP_TILE_LIBS),do-cts,4_cts.odb))
 $(eval $(call top_stage,route,cts,$(TOP_ROUTE_FILES) $(TOP_TILE_LIBS),do-route,5_route.odb))
 $(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/final.mk $(TILE_VIEWS)/lpm_tile.gds,DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds,6_final.gds))
@@ -122,6 +158,17 @@ top-check:
 top-channels:
 	$(TOP_ORFS) run RUN_SCRIPT=flow/lpm_top/write_floorplan_def.tcl RUN_LOG_NAME_STEM=floorplan_def
 	python3 scripts/channel_tracks.py --tile-lef $(TILE_VIEWS)/lpm_tile.lef --floorplan $(TOP_RESULTS)/2_floorplan.def
+
+# Global-route congestion map (design review R5), 480 pixels wide
+CONGESTION_DIR = $(abspath $(TOP_WORK))/congestion
+
+.PHONY: top-congestion
+top-congestion:
+	@mkdir -p $(CONGESTION_DIR)
+	cd $(CONGESTION_DIR) && CONGESTION_ODB=$(abspath $(TOP_RESULTS))/5_1_grt.odb CONGESTION_OUT=$(CONGESTION_DIR)/lpm_top \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads 4 $(CURDIR)/flow/lpm_top/congestion_picture.tcl
+	python3 scripts/congestion_map.py --map $(CONGESTION_DIR)/lpm_top.csv --outlines $(CONGESTION_DIR)/lpm_top.outlines \
+		--png $(CONGESTION_DIR)/lpm_top.png --width 480
 
 # Placement picture, 480 pixels wide
 TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) \

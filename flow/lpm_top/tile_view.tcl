@@ -1,7 +1,7 @@
-# Run-time abstract of the placed tile, one corner per run
+# Run-time abstract of the tile after its clock tree or placement, one corner per run
 
 # The top starts before the tile is routed, so it takes the tile's outline,
-# pins and blockages, and timing from placement with estimated wires. Each
+# pins and blockages, and timing with estimated wires. Each
 # corner is written by an OpenROAD run of its own, since a view written with
 # several corners loaded takes the slow corner's clock-to-output.
 set corner $::env(TILE_VIEW_CORNER)
@@ -21,6 +21,10 @@ if {[info exists ::env(TILE_VIEW_PROPAGATED)]} {
     set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The tile's tree is estimated on M5, as its builder took it (cts_plan.tcl).
+if {[info exists ::env(TILE_VIEW_PROPAGATED)]} {
+    set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 # The tile's arcs must not include the outside driver of its clock port.
