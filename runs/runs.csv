@@ -33,3 +33,9 @@ tile_eco_1,lpm_tile,eco trial,9.1,0,4.0,,,,,34fa84e,repair of the routed tile on
 top_cts_4b,lpm_top,cts,-76.9,-135.1,14.6,,,,59340,e85ada8,the planned tree's stage finished: setup misses on four tile scan inputs; hold met with 5452 hold buffers; 7200 s on 6 threads
 targets_2,both,targets,,,,,,,169096,3c0f980,tile 6_final and top 4_cts with the tile views from its globally routed database; tile pins at 302 to 329 ps at WC; lane and response registers of both levels within 59.6 and 74.5 ps of their common mean at WC (own bar 30 ps); SLVT 1.37% over the design
 ci_trial_3,both,ci,,,,,,,,126bc3b,make ci on a clean clone with an empty HOME: 8 passed 0 failed in 1246 s
+tile_cts_5,lpm_tile,cts,22.4,,1.9,,,,29303,2750548,SRAM clock pins off the tree and M5 clock wires; 302.4 ps insertion at WC (was 464.4); SRAM leaves straight on the feed nets; estimates
+tile_grt_5,lpm_tile,global route,-57.3,,-141.4,0,,,,2750548,first attempt: feed net stretched to the SRAM leaves; 185.7 ps of wire to one register leaf; 395 ps setup skew; stopped (runs/tile_build_3.rst)
+tile_cts_6,lpm_tile,cts,22.4,,4.0,,,,,2750548,SRAM leaves behind a tap beside the feed driver
+tile_grt_6,lpm_tile,global route,-53.8,-497.3,5.5,0,,,,2750548,381 hold buffers; worst path from an SRAM clocked about 110 ps after its neighbours
+top_place_5,lpm_top,place,-5.0,-83.1,-1.2,,,,51858,2750548,on the ideal-clock view of the placed tile (runs/top_tile_views.rst); 1.2% SLVT; two earlier starts on the tile's post-tree view stopped
+top_cts_5,lpm_top,cts,-27.3,-29.0,14.1,,,,,2750548,planned tree on the tile's 302.4 ps view; register mean 588.4 ps at WC (was 741.2); 5447 hold buffers; 5520 s on 6 threads

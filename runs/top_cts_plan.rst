@@ -86,3 +86,53 @@ loss and the hold buffers.
 
 Next: a tile tree without the root delay chain, which shortens both trees
 by about 200 ps, and a balance at BC as well as WC.
+
+Second build, on the tile's new tree
+------------------------------------
+
+The tile's tree is now 302.4 ps deep at WC (``runs/tile_build_3.rst``).
+The top was placed again on the ideal-clock view of the placed tile
+(``top_place_5``, ``runs/top_tile_views.rst``) and its tree built on the
+view of the tile's first tree of that build (``tile_cts_5``; the tile's
+tree was built again afterwards with the SRAM taps, which changes no tile
+port's arc by design but was not re-read by this stage), through
+``make top-cts`` on 6 threads beside the tile's detailed route:
+
+.. code-block:: text
+
+   tile insertion delay 302.4 ps at WC
+   root delay chain 10 x BUFx4_ASAP7_75t_L, register mean before it 330.7 ps at WC
+   register mean  clk      WC    588.4 ps
+   u_tile_3/clk   WC     274.4    314.0
+   u_tile_0/clk   WC     291.6    296.8
+   tile_lanes          clk      WC        549       7.6    36.9
+   tile_responses      clk      WC        505       5.8    35.0
+   register_requests   reg_clk  WC         44     -23.2   122.3
+       final |      16 |     544 |      138 |      0 |    34 |    +0.0% |  -27.346 |      -29.0 |      -29.0 |      2 | u_tile_0/scan_in[1]
+   [INFO RSZ-0032] Inserted 5447 hold buffers.
+   worst slack max -27.35
+   worst slack min 14.05
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build (top_cts_4b)
+     - second build (top_cts_5)
+   * - register mean at WC
+     - 741.2 ps
+     - 588.4 ps
+   * - setup after the stage's repair
+     - -76.9 ps, 4 endpoints
+     - -27.3 ps, 2 endpoints (both tile scan inputs)
+   * - hold
+     - +14.6 ps, 5,452 buffers
+     - +14.1 ps, 5,447 buffers
+   * - stage time
+     - 2 h 0 min
+     - 1 h 32 min
+
+The tree is 153 ps shallower and the setup loss on the unshared clock path
+fell by 50 ps. The hold buffer count did not fall, so the fast-corner gap
+between the levels is not what drives it; the register-port request
+registers, up to 122 ps after their mean, are the next thing to balance.
