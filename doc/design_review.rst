@@ -264,43 +264,64 @@ for each.
        operations only to an idle bank that it holds, and nothing while a
        tile sweeps. The top also keeps each field stable for at least two
        cycles before an operation, so capturing every cycle, or in the
-       cycle before, gives the same values.
+       cycle before, gives the same values. The tile's own bench, which
+       runs only in the tile's draw, fails on a copy of the RTL that
+       captures ``config_bank`` in every cycle (all four runs). The
+       ``config_op`` change was not tried on a copy.
    * - ``lpm_tile_config`` stage writes not held off during the sweep
        (tile 2)
-     - The top sends nothing to a tile until its sweep has ended.
+     - The top sends nothing to a tile until its sweep has ended. The
+       tile's own bench fails on a copy of the RTL with this change in
+       both ``+test=sweep`` runs, because the stage write is then
+       acknowledged during the sweep and the sweep writes the staged word
+       into the rows that follow.
 
-The tile's own draw (``signoff run signoff/lpm_tile.toml --only mutants``,
-with the same bench) still catches 28 of 30 and 14 of 20. Its survivors
-cannot be caught from the top's ports either.
+The tile's own draw (``signoff run signoff/lpm_tile.toml --only mutants``)
+also runs the tile's own testbench (``tb/lpm_tile_tb.sv``, runs
+``+test=traffic`` and ``+test=sweep`` with two seeds each). It drives the
+tile's ports with what the top never sends, by the rules in the
+*Nausori-LPM integration notes*, section "Tile ports". With the top's bench
+alone the draw caught 28 of 30 and 14 of 20. With both benches it catches
+30 of 30 and 20 of 20, and no tile mutant survives. The rows below are
+the former survivors.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no bench run can catch it
+     - caught by
    * - ``clearing`` stuck at 1
-     - The tile then also acknowledges at the end of the sweep after a
-       reset. That acknowledge reaches the top in the cycle in which the
-       tile's busy level falls, and the top reads tile acknowledges only
-       while a command runs, which is never during a sweep.
+     - Every run of the tile's bench. The sweep after a reset then ends
+       with a ``cfg_ack`` that no operation asked for.
    * - Clear start not held off during a sweep
-     - The top never sends a clear to a sweeping tile.
+     - ``+test=sweep``. A clear sent during the sweep after a reset must
+       wait for it and run a sweep of its own. With the mutant it is
+       acknowledged at the end of the first sweep and ``cfg_busy`` falls
+       256 cycles early.
    * - Clock-gate enable held open on a single queue slot (four mutants,
        banks 0, 1 and 2)
-     - A slot whose gate stays open loads zeros in a cycle in which it
-       neither shifts nor takes a lane. While the bank runs, such a slot
-       is empty or about to be emptied. Its contents matter only while a
-       sweep holds the bank with probes queued. The top empties every bank
-       before a clear, a reset empties the queues, and no probe is sent
-       until the sweep ends. From the top's ports these mutants change only
-       power.
+     - Every run of the tile's bench. Each run queues probes during a
+       sweep, and ``+test=sweep`` fills every bank queue to
+       ``QUEUE_DEPTH``. Every queued probe must come back in order with its
+       own context when the sweep ends. With the mutant the slot loads
+       zeros while it waits, and a response returns context 0.
    * - ``lpm_tile`` capture enable inverted for ``config_word`` and
        ``config_bank``
-     - As for the top's draw.
+     - Every run of the tile's bench. The operation fields are random in
+       every cycle without ``cfg_valid``, so a field taken from the cycle
+       before lands a stage word or an entry in the wrong place, or makes
+       an entry operation wait for another bank.
 
-A bench on the tile's own ports could reach most of these cases (a probe
-or a stage write during a sweep), but the interface does not yet say what
-the tile does with them, because the top never sends them.
+The tile-port rules that this bench checks were written down after
+reading the tile's RTL, since the specification gives only the top's
+ports. The bench therefore holds the tile to a description of what it
+does, and a rule there that the RTL gets wrong by design would not show.
+One rule reads like a quirk rather than an intent: a stage write that
+waits out a sweep takes ``cfg_wdata`` when it runs, so the top must hold
+the word until the acknowledge, as it does.
+
+``signoff/lpm_top.toml`` now runs the tile's bench as well, so the top's
+draw of tile mutants meets it too.
 
 Coverage of the twelve runs leaves a few lines unreached. The parity error
 counters are never driven to saturation (0xFFFF), which the interface

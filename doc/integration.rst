@@ -161,6 +161,57 @@ SPEF         extracted parasitics, one file per corner
 SDC          constraints of the ``func`` and ``shift`` modes
 ===========  ======================================================
 
+Tile ports
+----------
+
+The top drives each ``lpm_tile`` as the *Nausori-LPM interface*, section
+"Tile ports", describes. It never sends a tile anything during a sweep,
+and sends entry operations only to a bank that it has emptied, but the tile
+still defines what it does in those cases, as below. The tile's own
+testbench (``tb/lpm_tile_tb.sv``) checks these rules cycle by cycle.
+
+Inputs are taken at a rising ``clk`` edge. An operation taken at an edge
+runs in the cycle that edge starts, unless the table says that it waits.
+``cfg_op``, ``cfg_bank``, ``cfg_row``, ``cfg_way`` and ``cfg_word`` are
+read only in the cycle of ``cfg_valid``, and the tile holds them while an
+operation waits. ``cfg_wdata`` is read when a stage write runs, so the top
+holds it until that write's ``cfg_ack``.
+
+================  ===============================================  ==========================================
+operation         waits for                                        ``cfg_ack``
+================  ===============================================  ==========================================
+stage write       the end of a sweep                               the cycle after it runs
+stage read        nothing, also during a sweep                     the cycle after it runs, with ``cfg_rdata``
+entry write       the end of a sweep, then a cycle in which its    the cycle after it runs
+                  bank has no probe queued or arriving
+entry read        as an entry write                                two cycles after it runs
+clear             the end of a sweep                               with the fall of ``cfg_busy`` at the end
+                                                                   of its own sweep
+codes 5 to 7      nothing                                          the cycle after, with no effect
+================  ===============================================  ==========================================
+
+A clear holds ``cfg_busy`` high for the 256 cycles after the cycle in which
+it runs. A clear that arrives during a sweep therefore starts when that
+sweep ends, and ``cfg_busy`` is low for one cycle between the two sweeps.
+A reset or a clear zeroes the staging register, so a stage read during a
+sweep returns zero and the sweep writes zeros. The sweep after a reset
+gives no ``cfg_ack``.
+
+A bank reads no probe while ``cfg_busy`` is high. Probes that arrive
+meanwhile are queued, up to ``QUEUE_DEPTH`` per bank, and are read in order
+when the sweep ends, so they see the cleared table. A clear does not wait
+for queued probes. Probes that reach one bank at the same edge are queued
+in lane order, behind those already queued. Because an entry operation
+runs only in a cycle in which its bank reads nothing, every probe that
+arrived before it sees the old entry and every later probe the new one.
+
+The tile registers ``rst_n``. It ignores its inputs at every edge at which
+``rst_n`` is low and at the first edge after ``rst_n`` rises. The reset
+drops every queued probe and any operation that waits. A response or
+``cfg_ack`` that the first edge with ``rst_n`` low brings out still leaves,
+and those due later are dropped. ``cfg_busy`` rises in the cycle after that
+edge and falls 256 cycles after the first edge with ``rst_n`` high.
+
 Not yet done
 ------------
 

@@ -83,3 +83,11 @@ output_ns = [0.0, 5.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# The tile's own bench drives what the top never sends: operations and probes
+# that arrive during a sweep, and entry operations that wait for a bank.
+[[extra_bench]]
+top = "lpm_tile_tb"
+files = ["tb/lpm_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=sweep +seed=3", "+test=sweep +seed=4"]
