@@ -320,8 +320,12 @@ One rule reads like a quirk rather than an intent: a stage write that
 waits out a sweep takes ``cfg_wdata`` when it runs, so the top must hold
 the word until the acknowledge, as it does.
 
-``signoff/lpm_top.toml`` now runs the tile's bench as well, so the top's
-draw of tile mutants meets it too.
+The top's draw makes its tile mutants on one tile instance inside
+``lpm_top`` (``u_tile_0`` to ``u_tile_3``), which the tile's bench does
+not instantiate, so its tile rows above stand even with that bench run
+from the top's configuration (tried in the CI trial at f3eaec4: 27 of 30
+and 17 of 20, survivors 93, 100 and 105 as before). The same changes are
+caught in the tile's own draw.
 
 Coverage of the twelve runs leaves a few lines unreached. The parity error
 counters are never driven to saturation (0xFFFF), which the interface

@@ -102,10 +102,3 @@ scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_reset_sync.stages"]
 reason = "Register-port reset pin, asynchronous at the pin. Its synchronizer has no asynchronous clear, so assertion and release both take two reg_clk edges."
-
-# The tile's own bench, so that the top's draw of tile mutants meets it too
-[[extra_bench]]
-top = "lpm_tile_tb"
-files = ["tb/lpm_tile_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=sweep +seed=3", "+test=sweep +seed=4"]
