@@ -2,8 +2,16 @@
 #
 # As in the tile, M2 carries the cells' pin access, and the tile's first
 # detailed route failed on M2 shorts at the platform's flat 0.25
-# (runs/tile_route_attempt.rst). M2 and M3 are reserved more, and the long
-# channel nets take M4 to M7.
+# (runs/tile_route_attempt.rst). M2 and M3 are reserved more. Above M3 the
+# top has little pin access, and at 0.25 there the route kept 30 cells of
+# overflow after 20 rounds, most in the strip between the east tile and the
+# notch, where that tile's pins face (runs/top_route_1.rst). 0.15 there
+# gives the channel nets their tracks.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# A few cells of overflow left after the rounds go to detailed routing,
+# which can resolve them, rather than stopping the flow; the congestion map
+# of the stage shows them.
+set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"

@@ -4,7 +4,7 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 ![Routed lpm_tile: SRAM macros grey, flops blue, other cells green](doc/img/lpm_tile_final.png)
 
-The picture is the routed tile, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level. The tile is routed with GDS; the top is placed and its planned clock tree is built, but it is not routed.
+The picture is the routed tile of the first build, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level. Both levels are being built a second time with a new clock plan in the tile (runs/tile_build_3.rst): the tile is in detailed routing and the top in global routing, so the sign-off figures below are still those of the first tile build.
 
 ## RTL freeze
 
@@ -17,8 +17,8 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock `clk`, tile | 1.0 GHz | sign-off, routed: setup WNS -153.8 ps, 634 of 9,120 endpoints miss; hold WNS -7.0 ps | `signoff run signoff/lpm_tile.toml` (signoff_tile_1), runs/signoff_tile_1.rst |
-| core clock `clk`, top | 1.0 GHz | placed: setup WNS -5.6 ps, TNS -72.2 ps; hold -1.2 ps at FF | `make top-place` (top_place_4) |
-| register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's placed WNS | top_place_4 |
+| core clock `clk`, top | 1.0 GHz | placed: setup WNS -5.0 ps, TNS -83.1 ps; hold -1.2 ps at FF. After the tree: setup -27.3 ps on two tile scan inputs, hold +14.1 ps, placement parasitics | `make top-cts` (top_place_5, top_cts_5) |
+| register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_place_5, top_cts_5 |
 | scan shift | 100 MHz | tile sign-off in `shift`: hold WNS -7.0 ps, setup met | signoff_tile_1 |
 | key input and result output delay | 400 ps and 500 ps | set against the mean clock arrival; top not routed | |
 | register-port delay, each way | 1.8 ns | as above | |
@@ -30,12 +30,12 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | channels between tiles | at most 12 um | 11.976 um west, 11.964 um north | `make targets` (targets_1) |
 | outline | 2.5 to 1, northeast notch a third by a half | 695.25 x 278.10 um, 2.500 to 1, notch 231.75 x 139.05 um | doc/outline.rst, targets_1 |
 | channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% | `make top-channels` on top_place_4 |
-| tile clock insertion and skew | (own figure) | routed: 427.3 ps insertion, 176.3 ps skew at WC; port registers up to 66.5 ps from the mean against sign-off's 50 ps | targets_1, signoff_tile_1 |
-| top tile-clock lead | tile pins early by the tile's insertion delay | 457 to 474 ps early at WC against 464.4 ps; after the tree: setup WNS -76.9 ps, hold +14.6 ps, placement parasitics | top_cts_4, top_cts_4b, runs/top_cts_plan.rst |
+| tile clock insertion and skew | (own figure) | second build, after the tree: 302.4 ps insertion at WC, estimated (tile_cts_5). First build, routed: 427.3 ps insertion, 176.3 ps skew at WC; port registers up to 66.5 ps from the mean against sign-off's 50 ps | `make tile-cts`, targets_1, signoff_tile_1 |
+| top tile-clock lead | tile pins early by the tile's insertion delay | 296.6 to 314.0 ps early at WC against 302.4 ps; top register mean 588.4 ps at WC (741.2 ps in the first build) | top_cts_5, runs/top_cts_plan.rst |
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 59.6 ps and response registers within 74.5 ps of their common mean at WC (miss) | `make targets` on the top's tree (targets_2) |
 | static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile: VDD 1.39% (miss), VSS within 1.0%; 50.3 mW on the workload; top not routed | signoff_tile_2, runs/signoff_tile_2.rst |
 | ECO for the kit's late release | no banned cell, 90% of cells in place | not started | |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF FAIL, misses in signoff/pending; top: not run, not routed | signoff_tile_1 |
+| sign-off | SIGNOFF PASS at every level | tile, first build: SIGNOFF FAIL, misses in signoff/pending; second build not yet signed off; top: not run, not routed | signoff_tile_1 |
 
 `QUEUE_DEPTH` is 8, the depth whose tile comes nearest 22,000 cells (10,893 at 2, 14,823 at 4, 22,390 at 8; runs/tile_synthesis_depth.rst). The cycle model set 8 lookup contexts per lane group (doc/model.rst). The top's 50,190 cells are well above the planned 18,000, and the specification's size section gives the reason.
 
@@ -44,19 +44,19 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 Closed:
 
 - the specification, interface, design review (R1 to R16), outline and integration notes in doc/, and the reference models (`make model`);
-- the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL; coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile, and the mutant check catches 27 of 30 and 15 of 20 at the top, 28 of 30 and 14 of 20 in the tile (CI trial at e85ada8 and signoff_tile_1);
-- the tile through routing with no violation, fill and GDS, its abstract and timing views one corner a run, and a whole `signoff run` on it;
-- the top through synthesis, floorplan and placement, and its planned clock tree built;
+- the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs) with the tile-port rules in doc/integration.rst; coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile, and the mutant check catches 27 of 30 and 17 of 20 at the top, 30 of 30 and 20 of 20 in the tile (CI trial at f3eaec4, ci_trial_4);
+- the tile of the first build through routing with no violation, fill and GDS, its abstract and timing views one corner a run, and a whole `signoff run` on it (signoff_tile_1);
+- the tile's second build through its tree and global routing with no overflow (tile_grt_6): the builder's SRAM macro tree is gone and the tree is 302.4 ps deep at WC against 464.4 ps;
+- the top's second build through placement (top_place_5) and its planned tree (top_cts_5);
 - the own checks: four-state reset simulation (Icarus, FOUR-STATE PASS), the scan flush (SCAN PASS on the tile's four chains of its final netlist, and on all 24 chains of the placed top with the routed tile's netlist in its four tiles), channel track loads, floorplan and placement checks, the targets check (`make targets`) and the flat timing script (`make flat-timing`), each seen to fail on a bad input in tests/cases/.
 
 Open, each with its figure in signoff/pending or above:
 
-- The tile misses sign-off on setup (-153.8 ps), hold (-7.0 ps), slew and capacitance, clock port skew and clock slew, and VDD drop (1.39% against 1.0%). signoff/pending lists every miss with its figure. Parasitics and power passed once four scan output buffers, whose names held a bus bit's brackets, were renamed in place on the final database (signoff_tile_2); the flow now writes those names without brackets, and the tile has not been rebuilt with it.
-- The top is not routed, so it has no GDS and no sign-off run, and flat timing has no final netlist of the top to read.
-- The top's planned tree misses setup by 76.9 ps on four tile scan inputs after its stage's repair, with hold met at +14.6 ps by 5,452 hold buffers (top_cts_4b, runs/top_cts_plan.rst). The tree runs 741 ps deep at WC, since the tile's own tree carries a 200 ps delay chain at its root, and the unshared clock path between the levels costs both the setup and the hold buffers.
-- A first repair of the routed tile (`make tile-eco`, runs/tile_eco_1.rst) met setup on estimates (+9.1 ps) but its detailed route stopped on a pin without an access point (DRT-1231); no repaired database exists.
+- The tile's second build is in detailed routing; its repair stage on the routed database (`make tile-eco`), views and sign-off run follow. The first build's sign-off misses (setup -153.8 ps, hold -7.0 ps, slew and capacitance, clock port skew and clock slew, VDD drop 1.39% against 1.0%) stand in signoff/pending until then.
+- The top is not routed: its first global route kept about 30 cells of overflow in the strip between the east tile and the notch and in its own logic (runs/top_route_1.rst), and runs again with more room on M4 to M7. So it has no GDS, no sign-off run and no congestion map yet, and flat timing has no final netlist of the top to read.
+- The top's tree misses setup by 27.3 ps on two tile scan inputs after its stage's repair (top_cts_5).
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
-- Mutants that survive are listed in doc/design_review.rst; each still wants a better test.
+- The top's draw leaves three mutants on tile instances and three that change only an order the specification leaves free (doc/design_review.rst).
 - The ECO for the kit's late release is not started.
 
 ## Tools
@@ -77,7 +77,8 @@ The project builds from its own checkout with the installed tools, which are req
 | `make ci` | the test command of every landing, called by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks on both levels, the tile through placement, the early sign-off checks, and the floorplan checks |
 | `make signoff` | rebuilds both levels from the committed files to GDS, then runs `signoff run` on each level and the own checks; outside CI |
 | `make model` | the functional and cycle models, checked against their bars |
-| `make tile-abstract`, `make top-place` | the tile to GDS and its views, the top through placement; each stage runs again only when the content of its inputs changes |
+| `make tile-abstract`, `make top-cts` | the tile to GDS, its repair on the routed database (`tile-eco`) and its views; the top through its clock tree; each stage runs again only when the content of its inputs changes |
+| `make top-congestion` | the top's global-route congestion map (PNG and figures) from OpenROAD's heat map |
 | `make four-state scan-shift targets flat-timing` | the own checks |
 
 The documents are in doc/, starting with doc/index.rst. runs/ holds the table of runs (runs/runs.csv), sign-off's figures (runs/signoff.csv) and a record of each run that decided something.
