@@ -49,3 +49,37 @@ now reserves 0.15 of M4 to M7 instead of 0.25, which gives the horizontal
 M4 and M6 tracks of the strip about an eighth more room. Overflow that
 the rounds leave no longer stops the flow (``-allow_congestion``), so that
 detailed routing can try it and the congestion map can show it.
+
+Congestion map (design review R5)
+---------------------------------
+
+``make top-congestion CONGESTION_ROUNDS=5`` routes the tree's database
+globally with the adjustments above and five rounds of rip-up, without
+the stage's repair, and draws OpenROAD's routing-congestion heat map
+(``doc/img/lpm_top_congestion.png``; macros and the notch grey; blue to
+green under 50%, yellow at 80%, red at 100%). That route ended with 32
+overflow in 25 cells, all within the top's own logic near x = 304 um:
+
+.. code-block:: text
+
+   Total          6876474       1499038           21.80%             4 /  1 / 32
+   congestion_map: 131058 grid cells outside 9 macros and blockages
+   congestion_map: mean 57.8%, median 52.8%, worst 105.7% at (304.6, 131.9) um
+   congestion_map: west_channel: 8085 cells, mean 48.7%, 90th percentile 85.7%, worst 100.0%, 384 at 100% or more
+   congestion_map: north_channel: 4725 cells, mean 42.2%, 90th percentile 64.9%, worst 89.2%, 0 at 100% or more
+   congestion_map: east_strip: 6930 cells, mean 49.2%, 90th percentile 86.1%, worst 100.0%, 392 at 100% or more
+   congestion_map: top_logic: 97709 cells, mean 62.1%, 90th percentile 88.9%, worst 105.7%, 746 at 100% or more
+
+Reading. The channels that R5 was about carry their nets at about half
+their tracks on average (west 48.7%, north 42.2%, east strip 49.2%),
+close to the track counts of ``make top-channels`` (54.7%, 54.8% and
+57.2%). They fill up only where they open into the top's logic: the
+mouth of the west channel and the west end of the east strip, where the
+lanes turn, reach 100% in a few hundred cells but overflow in none. The
+congestion that is left lies in the top's own logic, a band from the
+pins of the north-middle tile down through the placed search logic. Every
+cell of overflow is horizontal and sits in one of two columns, x = 293.6
+and 304.4 um, between y = 71 and 145 um; what in the layout makes those
+two columns has not been read yet. The tiles' mirrored placement and the
+channel widths hold. What the full stage, with its repair and 30 rounds,
+leaves there is the next figure to read.

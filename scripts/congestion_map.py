@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Global-route congestion map: a PNG from OpenROAD's heat-map dump, and its figures."""
+"""Global-route congestion map: a PNG from OpenROAD's heat-map dump, and its figures
+outside macros and blockages."""
 
 import argparse
 import struct
@@ -57,6 +58,8 @@ def read_outlines(path):
                     die = tuple(float(field) for field in fields[1:5])
                 elif fields and fields[0] == "macro":
                     macros.append((tuple(float(field) for field in fields[1:5]), fields[5]))
+                elif fields and fields[0] == "blockage":
+                    macros.append((tuple(float(field) for field in fields[1:5]), "blockage"))
                 elif fields:
                     fail(f"{path}: unknown line '{line.strip()}'")
     except OSError as error:
@@ -89,7 +92,19 @@ def main():
     parser.add_argument("--outlines", required=True, help="die and macro outlines")
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=480)
+    parser.add_argument("--region", action="append", default=[], metavar="NAME=X0,Y0,X1,Y1",
+                        help="an area, in um, to give figures for")
     args = parser.parse_args()
+    regions = []
+    for text in args.region:
+        name, _, corners = text.partition("=")
+        try:
+            box = tuple(float(value) for value in corners.split(","))
+        except ValueError:
+            fail(f"region '{text}' is not NAME=X0,Y0,X1,Y1")
+        if not name or len(box) != 4:
+            fail(f"region '{text}' is not NAME=X0,Y0,X1,Y1")
+        regions.append((name, box))
 
     cells = read_map(args.map)
     die, macros = read_outlines(args.outlines)
@@ -127,11 +142,19 @@ def main():
     worst, where = max(free)
     count = len(values)
     over = {bar: sum(1 for value in values if value >= bar) for bar in (60, 80, 100)}
-    print(f"congestion_map: {count} grid cells outside {len(macros)} macros")
+    print(f"congestion_map: {count} grid cells outside {len(macros)} macros and blockages")
     print(f"congestion_map: mean {sum(values) / count:.1f}%, median {values[count // 2]:.1f}%, "
           f"worst {worst:.1f}% at ({where[0]:.1f}, {where[1]:.1f}) um")
     for bar, number in over.items():
         print(f"congestion_map: {number} cells ({100.0 * number / count:.2f}%) at {bar}% or more")
+    for name, box in regions:
+        inner = sorted(value for value, centre in free if inside(*centre, box))
+        if not inner:
+            fail(f"region {name} holds no grid cell outside the macros")
+        size = len(inner)
+        print(f"congestion_map: {name}: {size} cells, mean {sum(inner) / size:.1f}%, "
+              f"90th percentile {inner[int(size * 0.9)]:.1f}%, worst {inner[-1]:.1f}%, "
+              f"{sum(1 for value in inner if value >= 100)} at 100% or more")
 
 
 if __name__ == "__main__":

@@ -162,13 +162,22 @@ top-channels:
 # Global-route congestion map (design review R5), 480 pixels wide
 CONGESTION_DIR = $(abspath $(TOP_WORK))/congestion
 
+# With CONGESTION_ROUNDS set, the map comes from a global route of the
+# tree's database with that many rounds, without the stage's repair.
+CONGESTION_ROUNDS ?=
+# Channels of the outline in doc/outline.rst, and the top's own area
+CONGESTION_REGIONS = --region west_channel=4,136.6,223.5,148.6 --region north_channel=223.5,148.6,235.5,277.1 \
+	--region east_strip=474.8,128.8,694.3,139.05 --region top_logic=223.5,0,474.8,148.6
+CONGESTION_SOURCE = $(if $(CONGESTION_ROUNDS),4_cts.odb,5_1_grt.odb)
+
 .PHONY: top-congestion
 top-congestion:
 	@mkdir -p $(CONGESTION_DIR)
-	cd $(CONGESTION_DIR) && CONGESTION_ODB=$(abspath $(TOP_RESULTS))/5_1_grt.odb CONGESTION_OUT=$(CONGESTION_DIR)/lpm_top \
+	cd $(CONGESTION_DIR) && CONGESTION_ODB=$(abspath $(TOP_RESULTS))/$(CONGESTION_SOURCE) CONGESTION_OUT=$(CONGESTION_DIR)/lpm_top \
+		$(if $(CONGESTION_ROUNDS),CONGESTION_ROUNDS=$(CONGESTION_ROUNDS) CONGESTION_ADJUSTMENTS=$(CURDIR)/flow/lpm_top/global_route.tcl MAX_ROUTING_LAYER=M7) \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads 4 $(CURDIR)/flow/lpm_top/congestion_picture.tcl
 	python3 scripts/congestion_map.py --map $(CONGESTION_DIR)/lpm_top.csv --outlines $(CONGESTION_DIR)/lpm_top.outlines \
-		--png $(CONGESTION_DIR)/lpm_top.png --width 480
+		--png $(CONGESTION_DIR)/lpm_top.png --width 480 $(CONGESTION_REGIONS)
 
 # Placement picture, 480 pixels wide
 TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) \

@@ -29,7 +29,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | tile starting utilization | 54% | 54.0% | `make tile-check` |
 | channels between tiles | at most 12 um | 11.976 um west, 11.964 um north | `make targets` (targets_1) |
 | outline | 2.5 to 1, northeast notch a third by a half | 695.25 x 278.10 um, 2.500 to 1, notch 231.75 x 139.05 um | doc/outline.rst, targets_1 |
-| channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% | `make top-channels` on top_place_4 |
+| channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% by track count; global-route congestion map: mean 48.7%, 42.2% and 49.2%, no overflow in the channels | `make top-channels` on top_place_4; `make top-congestion CONGESTION_ROUNDS=5` on top_cts_5 (top_grt_map_1) |
 | tile clock insertion and skew | (own figure) | second build, after the tree: 302.4 ps insertion at WC, estimated (tile_cts_5). First build, routed: 427.3 ps insertion, 176.3 ps skew at WC; port registers up to 66.5 ps from the mean against sign-off's 50 ps | `make tile-cts`, targets_1, signoff_tile_1 |
 | top tile-clock lead | tile pins early by the tile's insertion delay | 296.6 to 314.0 ps early at WC against 302.4 ps; top register mean 588.4 ps at WC (741.2 ps in the first build) | top_cts_5, runs/top_cts_plan.rst |
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 59.6 ps and response registers within 74.5 ps of their common mean at WC (miss) | `make targets` on the top's tree (targets_2) |
@@ -53,7 +53,7 @@ Closed:
 Open, each with its figure in signoff/pending or above:
 
 - The tile's second build is in detailed routing; its repair stage on the routed database (`make tile-eco`), views and sign-off run follow. The first build's sign-off misses (setup -153.8 ps, hold -7.0 ps, slew and capacitance, clock port skew and clock slew, VDD drop 1.39% against 1.0%) stand in signoff/pending until then.
-- The top is not routed: its first global route kept about 30 cells of overflow in the strip between the east tile and the notch and in its own logic (runs/top_route_1.rst), and runs again with more room on M4 to M7. So it has no GDS, no sign-off run and no congestion map yet, and flat timing has no final netlist of the top to read.
+- The top is not routed: its first global route kept about 30 cells of overflow in the strip between the east tile and the notch and in its own logic (runs/top_route_1.rst), and its second, with more room on M4 to M7, was still in its rounds at this commit. So it has no GDS and no sign-off run, and flat timing has no final netlist of the top to read. The congestion map of a five-round global route with the new adjustments (doc/img/lpm_top_congestion.png, `make top-congestion CONGESTION_ROUNDS=5`) shows the channels at 42% to 49% on average and no overflow there; its 32 overflow lie in two columns of the top's own logic (runs/top_route_1.rst).
 - The top's tree misses setup by 27.3 ps on two tile scan inputs after its stage's repair (top_cts_5).
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
 - The top's draw leaves three mutants on tile instances and three that change only an order the specification leaves free (doc/design_review.rst).
