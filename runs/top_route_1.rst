@@ -83,3 +83,23 @@ and 304.4 um, between y = 71 and 145 um; what in the layout makes those
 two columns has not been read yet. The tiles' mirrored placement and the
 channel widths hold. What the full stage, with its repair and 30 rounds,
 leaves there is the next figure to read.
+
+Second run
+----------
+
+``do-route`` again with the new adjustments, 6 threads, from 15:03. The
+rounds cleared the overflow by the eleventh (52 overflow at round 5, 1 at
+round 10), and the route ended clean:
+
+.. code-block:: text
+
+   M4             1308364        419146           32.04%             0 /  0 /  0
+   M6              982309        266158           27.10%             0 /  0 /  0
+   Total          6876474       1487428           21.63%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 991723 um
+   [INFO GRT-0303] Global routing runtime = 00:11:40
+   [INFO RSZ-0038] Inserted 195 buffers in 257 nets.
+
+The stage's slew repair followed (195 buffers), and its timing repair was
+running when this record was written; the stage has not written its
+database, so there is no timing figure from it yet.
