@@ -66,3 +66,28 @@ The worst setup path at global route now starts at an SRAM: the tap and
 the leaf clock it about 110 ps after the registers around it, which the
 read path to ``response_best_valid`` pays for. The repair stage on the
 routed database is the place to recover it.
+
+Detailed routing
+----------------
+
+The router started at 13:09 on 8 threads, beside the top's tree, its
+global route and a CI trial:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14011.
+   [INFO DRT-0199]   Number of violations = 2912.
+   [INFO DRT-0199]   Number of violations = 2267.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0267] cpu time = 00:14:08, elapsed time = 00:08:42, ...
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0267] cpu time = 00:04:31, elapsed time = 00:04:16, ...
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+
+By the fifth iteration the last nine violations were being worked on one
+thread (CPU time equal to elapsed), and the sixth had run for more than
+20 minutes when the session ended, so the route wrote no database. The
+first build's route took seven iterations and 1 h 54 min. A bound on the
+iterations (``DETAILED_ROUTE_END_ITERATION``) with the repair stage after
+it is the next step, if the stubborn tiles come back.

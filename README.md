@@ -4,7 +4,7 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 ![Routed lpm_tile: SRAM macros grey, flops blue, other cells green](doc/img/lpm_tile_final.png)
 
-doc/img/lpm_top_congestion.png is the top's global-route congestion map (runs/top_route_1.rst). The picture above is the routed tile of the first build, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level. Both levels are being built a second time with a new clock plan in the tile (runs/tile_build_3.rst): the tile is in detailed routing and the top in global routing, so the sign-off figures below are still those of the first tile build.
+The picture is the routed tile of the first build, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level, and doc/img/lpm_top_congestion.png the top's global-route congestion map (runs/top_route_1.rst). Both levels are being built a second time with a new clock plan in the tile (runs/tile_build_3.rst). At commit d54dd58 and after, the tile was in detailed routing (9 violations after five iterations) and the top in its global-route stage's timing repair, so the sign-off figures below are still those of the first tile build.
 
 ## RTL freeze
 
@@ -52,7 +52,7 @@ Closed:
 
 Open, each with its figure in signoff/pending or above:
 
-- The tile's second build is in detailed routing; its repair stage on the routed database (`make tile-eco`), views and sign-off run follow. The first build's sign-off misses (setup -153.8 ps, hold -7.0 ps, slew and capacitance, clock port skew and clock slew, VDD drop 1.39% against 1.0%) stand in signoff/pending until then.
+- The tile's second build did not finish detailed routing in this session: after 2 h 20 min it had 9 violations left and was in the router's stubborn-tile iterations. Its repair stage on the routed database (`make tile-eco`, written but not yet run), views and sign-off run follow it. A bound on the router's iterations is the next step if the stubborn tiles repeat. The first build's sign-off misses (setup -153.8 ps, hold -7.0 ps, slew and capacitance, clock port skew and clock slew, VDD drop 1.39% against 1.0%) stand in signoff/pending until then.
 - The top is not routed: its first global route kept about 30 cells of overflow in the strip between the east tile and the notch and in its own logic (runs/top_route_1.rst). The second, with more room on M4 to M7, ended with no overflow (top_grt_2), but its stage was still in timing repair at this commit and wrote no database. So it has no GDS and no sign-off run, and flat timing has no final netlist of the top to read. The congestion map of a five-round global route with the new adjustments (doc/img/lpm_top_congestion.png, `make top-congestion CONGESTION_ROUNDS=5`) shows the channels at 42% to 49% on average and no overflow there; its 32 overflow lie in two columns of the top's own logic (runs/top_route_1.rst).
 - The top's tree misses setup by 27.3 ps on two tile scan inputs after its stage's repair (top_cts_5).
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
