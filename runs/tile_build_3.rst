@@ -71,7 +71,8 @@ Detailed routing
 ----------------
 
 The router started at 13:09 on 8 threads, beside the top's tree, its
-global route and a CI trial:
+global route and a CI trial, and ended at 15:35 with no violation after
+six iterations (2 h 25 min, 658% CPU):
 
 .. code-block:: text
 
@@ -80,14 +81,63 @@ global route and a CI trial:
    [INFO DRT-0199]   Number of violations = 2267.
    [INFO DRT-0199]   Number of violations = 70.
    [INFO DRT-0199]   Number of violations = 9.
-   [INFO DRT-0267] cpu time = 00:14:08, elapsed time = 00:08:42, ...
    [INFO DRT-0199]   Number of violations = 9.
-   [INFO DRT-0267] cpu time = 00:04:31, elapsed time = 00:04:16, ...
-   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   5_2_route                       8722          16601 f8986639f0495abe0507
 
-By the fifth iteration the last nine violations were being worked on one
-thread (CPU time equal to elapsed), and the sixth had run for more than
-20 minutes when the session ended, so the route wrote no database. The
-first build's route took seven iterations and 1 h 54 min. A bound on the
-iterations (``DETAILED_ROUTE_END_ITERATION``) with the repair stage after
-it is the next step, if the stubborn tiles come back.
+The last nine violations took the two stubborn-tile iterations, which
+ran on about one thread each (CPU time equal to elapsed) and took half an
+hour together. The first build's route took seven iterations and
+1 h 54 min.
+
+Final stage and a first timing sign-off
+---------------------------------------
+
+``do-finish do-gds`` then filled the tile, wrote its final report
+(WNS -48.23 ps, TNS -0.41 ns at WC on its own extraction) and its GDS.
+``signoff run signoff/lpm_tile.toml --only slack,clocks,electrical -D
+tile_final=build/lpm_tile/results/asap7/lpm_tile/base`` (signoff_tile_3)
+judged the routed database before its repair stage:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.048227 ns (at least 0), banks[0].u_bank.u_way0.u_macro/rd_out[20] to banks[0].u_bank.response_best_index[11]$_DFF_P_/D; 12 of 9120 endpoints miss, by 0.4133 ns in all
+   fail hold/func/FF: -0.014494 ns (at least 0), u_config.words[3].data[14]$_SDFF_PP0_/QN to banks[2].u_bank.u_way0.u_macro/wd_in[110]; 12 of 9120 endpoints miss
+   fail slew/func/SS: 31 pins over; worst _35309_/B 0.3923 ns (at most 0.32)
+   fail pending/capacitance/*: nothing fails under the pending row
+   fail pending/port_skew/*: nothing fails under the pending row
+   fail slew/func/TT: 177.41 ps (at most 60), u_config.words[3].data[5]$_SDFF_PP0_/CLK; 13 of 3990 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build (signoff_tile_1)
+     - second build, before repair (signoff_tile_3)
+   * - setup at SS
+     - -153.8 ps, 634 endpoints
+     - -48.2 ps, 12 endpoints
+   * - hold at FF
+     - -4.4 ps, 5 endpoints
+     - -14.5 ps, 12 endpoints
+   * - data slew over 320 ps at SS
+     - 239 pins, worst 685 ps
+     - 31 pins, worst 392 ps
+   * - capacitance
+     - 1 pin over
+     - none
+   * - clock port skew
+     - 66.5 ps against 50
+     - met
+   * - clock slew at TT
+     - 106.7 ps, 12 pins
+     - 177.4 ps, 13 pins
+
+The margins and the new tree did what they were for: setup misses on a
+fiftieth of the endpoints and by a third as much, the capacitance and
+port-skew rows are gone from signoff/pending, and the rest is left to
+the repair stage. The worse clock slew is on one configuration word's
+gated clock, which the repair stage's clock-driver upsizing is meant for.
+Placement, routing, DRC, LVS, power and IR drop were not run on this
+build.

@@ -4,7 +4,7 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 ![Routed lpm_tile: SRAM macros grey, flops blue, other cells green](doc/img/lpm_tile_final.png)
 
-The picture is the routed tile of the first build, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level, and doc/img/lpm_top_congestion.png the top's global-route congestion map (runs/top_route_1.rst). Both levels are being built a second time with a new clock plan in the tile (runs/tile_build_3.rst). At commit d54dd58 and after, the tile was in detailed routing (9 violations after five iterations) and the top in its global-route stage's timing repair, so the sign-off figures below are still those of the first tile build.
+The picture is the routed tile of the first build, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level, and doc/img/lpm_top_congestion.png the top's global-route congestion map (runs/top_route_1.rst). Both levels are being built a second time with a new clock plan in the tile (runs/tile_build_3.rst). The tile's second build is routed with no violation and written to GDS, and has had a first timing sign-off before its repair stage (signoff_tile_3). The top was in its global-route stage's timing repair when the session ended.
 
 ## RTL freeze
 
@@ -16,7 +16,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk`, tile | 1.0 GHz | sign-off, routed: setup WNS -153.8 ps, 634 of 9,120 endpoints miss; hold WNS -7.0 ps | `signoff run signoff/lpm_tile.toml` (signoff_tile_1), runs/signoff_tile_1.rst |
+| core clock `clk`, tile | 1.0 GHz | second build, routed, before its repair stage: setup WNS -48.2 ps, 12 of 9,120 endpoints miss; hold WNS -14.5 ps at FF, 12 endpoints. First build: setup -153.8 ps, 634 endpoints; hold -7.0 ps | `signoff run signoff/lpm_tile.toml --only slack,clocks,electrical` (signoff_tile_3), signoff_tile_1; runs/tile_build_3.rst |
 | core clock `clk`, top | 1.0 GHz | placed: setup WNS -5.0 ps, TNS -83.1 ps; hold -1.2 ps at FF. After the tree: setup -27.3 ps on two tile scan inputs, hold +14.1 ps, placement parasitics | `make top-cts` (top_place_5, top_cts_5) |
 | register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_place_5, top_cts_5 |
 | scan shift | 100 MHz | tile sign-off in `shift`: hold WNS -7.0 ps, setup met | signoff_tile_1 |
@@ -30,12 +30,12 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | channels between tiles | at most 12 um | 11.976 um west, 11.964 um north | `make targets` (targets_1) |
 | outline | 2.5 to 1, northeast notch a third by a half | 695.25 x 278.10 um, 2.500 to 1, notch 231.75 x 139.05 um | doc/outline.rst, targets_1 |
 | channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% by track count; global-route congestion map: mean 48.7%, 42.2% and 49.2%, no overflow in the channels | `make top-channels` on top_place_4; `make top-congestion CONGESTION_ROUNDS=5` on top_cts_5 (top_grt_map_1) |
-| tile clock insertion and skew | (own figure) | second build, after the tree: 302.4 ps insertion at WC, estimated (tile_cts_5). First build, routed: 427.3 ps insertion, 176.3 ps skew at WC; port registers up to 66.5 ps from the mean against sign-off's 50 ps | `make tile-cts`, targets_1, signoff_tile_1 |
+| tile clock insertion and skew | (own figure) | second build, after the tree: 302.4 ps insertion at WC, estimated (tile_cts_5); routed: port skew met, clock slew 177.4 ps at TT on 13 pins against 60 ps (signoff_tile_3). First build, routed: 427.3 ps insertion, 176.3 ps skew at WC; port registers up to 66.5 ps from the mean against 50 ps | `make tile-cts`, signoff_tile_3, targets_1, signoff_tile_1 |
 | top tile-clock lead | tile pins early by the tile's insertion delay | 296.6 to 314.0 ps early at WC against 302.4 ps; top register mean 588.4 ps at WC (741.2 ps in the first build) | top_cts_5, runs/top_cts_plan.rst |
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 59.6 ps and response registers within 74.5 ps of their common mean at WC (miss) | `make targets` on the top's tree (targets_2) |
 | static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile: VDD 1.39% (miss), VSS within 1.0%; 50.3 mW on the workload; top not routed | signoff_tile_2, runs/signoff_tile_2.rst |
 | ECO for the kit's late release | no banned cell, 90% of cells in place | not started | |
-| sign-off | SIGNOFF PASS at every level | tile, first build: SIGNOFF FAIL, misses in signoff/pending; second build not yet signed off; top: not run, not routed | signoff_tile_1 |
+| sign-off | SIGNOFF PASS at every level | tile, first build: SIGNOFF FAIL (whole run); second build: slack, clocks and electrical only, FAIL, misses in signoff/pending; top: not run, not routed | signoff_tile_1, signoff_tile_3 |
 
 `QUEUE_DEPTH` is 8, the depth whose tile comes nearest 22,000 cells (10,893 at 2, 14,823 at 4, 22,390 at 8; runs/tile_synthesis_depth.rst). The cycle model set 8 lookup contexts per lane group (doc/model.rst). The top's 50,190 cells are well above the planned 18,000, and the specification's size section gives the reason.
 
@@ -52,7 +52,7 @@ Closed:
 
 Open, each with its figure in signoff/pending or above:
 
-- The tile's second build did not finish detailed routing in this session: after 2 h 20 min it had 9 violations left and was in the router's stubborn-tile iterations. Its repair stage on the routed database (`make tile-eco`, written but not yet run), views and sign-off run follow it. A bound on the router's iterations is the next step if the stubborn tiles repeat. The first build's sign-off misses (setup -153.8 ps, hold -7.0 ps, slew and capacitance, clock port skew and clock slew, VDD drop 1.39% against 1.0%) stand in signoff/pending until then.
+- The tile's second build is routed with no violation in six iterations (tile_drt_6) and written to GDS. Before its repair stage it misses setup by 48.2 ps on 12 endpoints (an SRAM read path, the SRAM clocked about 110 ps late through its tap), hold by 14.5 ps at FF, data slew on 31 pins (392 ps) and clock slew on 13 pins (177.4 ps at TT); capacitance and clock port skew now pass (signoff_tile_3). The repair stage on the routed database (`make tile-eco`) is written but has not run, and the tile's views, whole sign-off run, VDD drop (1.39% against 1.0% in the first build) and placement, routing, DRC and LVS checks on this build follow it.
 - The top is not routed: its first global route kept about 30 cells of overflow in the strip between the east tile and the notch and in its own logic (runs/top_route_1.rst). The second, with more room on M4 to M7, ended with no overflow (top_grt_2), but its stage was still in timing repair at this commit and wrote no database. So it has no GDS and no sign-off run, and flat timing has no final netlist of the top to read. The congestion map of a five-round global route with the new adjustments (doc/img/lpm_top_congestion.png, `make top-congestion CONGESTION_ROUNDS=5`) shows the channels at 42% to 49% on average and no overflow there; its 32 overflow lie in two columns of the top's own logic (runs/top_route_1.rst).
 - The top's tree misses setup by 27.3 ps on two tile scan inputs after its stage's repair (top_cts_5).
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
