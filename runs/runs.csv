@@ -45,3 +45,4 @@ top_grt_map_1,lpm_top,global route map,,,,32,,,,3fea339,five rounds with 0.15 on
 top_grt_2,lpm_top,global route,,,,0,,,,58e8f5c,0.15 on M4 to M7: overflow cleared by round 11; 991723 um; repair_design 195 buffers; stage still in timing repair at the session's end (runs/top_route_1.rst)
 tile_drt_6,lpm_tile,detailed route,,,,,0,,,2750548,no violation after six iterations in 2 h 25 min beside other runs (14011/2912/2267/70/9/9/0); no antenna violation
 signoff_tile_3,lpm_tile,signoff (slack clocks electrical),-48.2,-413.3,-14.5,,,,,0805609+,second build before its repair stage; 12 setup and 12 hold endpoints; 31 slew pins; clock port skew met; clock slew 177.4 ps at TT on 13 pins; other checks not run
+ci_trial_5,both,ci,,,,,,,,d54dd58,make ci on a clean clone with an empty HOME beside the tile's final stage and the top's global route: 8 passed 0 failed in 1545 s
