@@ -44,10 +44,10 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 Closed:
 
 - the specification, interface, design review (R1 to R16), outline and integration notes in doc/, and the reference models (`make model`);
-- the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs) with the tile-port rules in doc/integration.rst; coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile, and the mutant check catches 27 of 30 and 17 of 20 at the top, 30 of 30 and 20 of 20 in the tile (CI trial at f3eaec4, ci_trial_4);
+- the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs) with the tile-port rules in doc/integration.rst; coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile, and the mutant check catches 27 of 30 and 17 of 20 at the top, 30 of 30 and 20 of 20 in the tile (CI trials at f3eaec4 and d54dd58, ci_trial_4 and ci_trial_5);
 - the tile of the first build through routing with no violation, fill and GDS, its abstract and timing views one corner a run, and a whole `signoff run` on it (signoff_tile_1);
-- the tile's second build through its tree and global routing with no overflow (tile_grt_6): the builder's SRAM macro tree is gone and the tree is 302.4 ps deep at WC against 464.4 ps;
-- the top's second build through placement (top_place_5) and its planned tree (top_cts_5);
+- the tile's second build through its tree, global routing with no overflow (tile_grt_6), detailed routing with no violation (tile_drt_6), fill and GDS: the builder's SRAM macro tree is gone and the tree is 302.4 ps deep at WC against 464.4 ps;
+- the top's second build through placement (top_place_5), its planned tree (top_cts_5) and a global route with no overflow (top_grt_2), and its global-route congestion map (top_grt_map_1, design review R5);
 - the own checks: four-state reset simulation (Icarus, FOUR-STATE PASS), the scan flush (SCAN PASS on the tile's four chains of its final netlist, and on all 24 chains of the placed top with the routed tile's netlist in its four tiles), channel track loads, floorplan and placement checks, the targets check (`make targets`) and the flat timing script (`make flat-timing`), each seen to fail on a bad input in tests/cases/.
 
 Open, each with its figure in signoff/pending or above:
