@@ -95,6 +95,12 @@ tile-picture: tile-place
 	python3 flow/lpm_tile/picture.py --def $(TILE_RESULTS)/3_place.odb.def --lef $(TILE_PICTURE_LEFS) \
 		--png $(TILE_WORK)/reports/asap7/lpm_tile/$(TILE_VARIANT)/3_place.png --width 480
 
+# Picture of the routed tile after its repair stage, from its final DEF
+.PHONY: tile-final-picture
+tile-final-picture:
+	python3 flow/lpm_tile/picture.py --def $(TILE_ECO_RESULTS)/6_final.def --lef $(TILE_PICTURE_LEFS) \
+		--png $(TILE_WORK)/reports/asap7/lpm_tile/eco/6_final.png --width 480
+
 .PHONY: clean-tile
 clean-tile:
 	rm -rf $(TILE_WORK)

@@ -139,8 +139,34 @@ $(eval $(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_FILES) $(TOP_TILE_LEF),d
 TOP_TILE_IDEAL_LIBS = $(addprefix $(TILE_VIEWS_IDEAL)/,lpm_tile_slow.lib lpm_tile_fast.lib lpm_tile_typ.lib)
 $(eval $(call top_stage,place,floorplan,$(TOP_PLACE_FILES) $(TOP_TILE_IDEAL_LIBS),do-place TILE_VIEWS=$(TILE_VIEWS_IDEAL),3_place.odb))
 $(eval $(call top_stage,cts,place,$(TOP_CTS_FILES) $(TOP_TILE_LIBS),do-cts,4_cts.odb))
-$(eval $(call top_stage,route,cts,$(TOP_ROUTE_FILES) $(TOP_TILE_LIBS),do-route,5_route.odb))
+# Timing repair at global route works on the worst 5% of the failing
+# endpoints and the worst slack. Over all of them (the flow's 100%), the
+# repair had taken 809 endpoints from -136.3 ps to -47.5 ps in 300 rounds
+# and about 50 minutes without ending (runs/top_route_1.rst).
+$(eval $(call top_stage,route,cts,$(TOP_ROUTE_FILES) $(TOP_TILE_LIBS),do-route TNS_END_PERCENT=5,5_route.odb))
 $(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/final.mk $(TILE_VIEWS)/lpm_tile.gds,DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds,6_final.gds))
+
+# Repair of the routed top on its extracted parasitics (eco variant), by the
+# script that the tile's eco stage uses. Setup repair works on the worst 5%
+# of failing endpoints and the worst slack, as at global route. Sign-off,
+# flat timing and the targets read the top from the eco variant.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lpm_top/eco
+TOP_ECO_FILES = $(TOP_CONFIG) flow/lpm_top/final.mk flow/common/eco_repair.tcl flow/lpm_top/global_route.tcl \
+	constraints/lpm_top_func.sdc $(TOP_TILE_LIBS)
+TOP_ORFS_ECO = $(TOP_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TOP_DONT_USE)"
+
+.PHONY: top-eco
+top-eco: top-final
+	@hash=$$( { cat $(TOP_STAMPS)/final; echo '$(TOP_DONT_USE)'; cat $(sort $(TOP_ECO_FILES)); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TOP_STAMPS)/eco ] && [ -f $(TOP_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(TOP_STAMPS)/eco)" = "$$hash" ]; then \
+		echo "top-eco: inputs unchanged"; \
+	else \
+		rm -f $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb && mkdir -p $(TOP_ECO_RESULTS) && \
+		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=../base \
+			ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 && \
+		$(TOP_ORFS_ECO) DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds && \
+		echo $$hash > $(TOP_STAMPS)/eco; \
+	fi
 
 # Own checks
 CHECK_FLOORPLAN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run RUN_SCRIPT=scripts/check_floorplan.tcl
@@ -188,6 +214,14 @@ top-picture:
 	$(TOP_ORFS) run RUN_SCRIPT=flow/lpm_top/write_place_def.tcl RUN_LOG_NAME_STEM=place_def
 	python3 flow/lpm_tile/picture.py --def $(TOP_RESULTS)/3_place.def --lef $(TOP_PICTURE_LEFS) \
 		--png $(TOP_WORK)/reports/asap7/lpm_top/base/3_place.png --width 480
+
+# Picture of the routed top, from its final DEF
+TOP_FINAL_RESULTS ?= $(TOP_RESULTS)
+
+.PHONY: top-final-picture
+top-final-picture:
+	python3 flow/lpm_tile/picture.py --def $(TOP_FINAL_RESULTS)/6_final.def --lef $(TOP_PICTURE_LEFS) \
+		--png $(TOP_WORK)/reports/asap7/lpm_top/6_final.png --width 480
 
 # Early sign-off of the constraints
 .PHONY: tile-early top-early

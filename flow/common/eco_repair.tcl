@@ -1,0 +1,221 @@
+# Repair of a routed level on its extracted parasitics (eco stage of each level)
+#
+# Reads the routed database and the extracted parasitics of the base
+# variant, repairs slew, capacitance, setup and hold, routes again only the
+# nets that the edits touched and those beside them, and writes 5_route.odb
+# and 5_route.sdc of the eco variant, which the flow then fills, reports and
+# writes to GDS as for any routed database.
+#
+# Settings from the level's wrapper: ECO_SOURCE (the base variant's results,
+# relative to this variant's), ECO_SDC (the level's committed constraints)
+# and ECO_ROUTE_TCL (the level's global-route resources).
+
+set source_dir $::env(ECO_SOURCE)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $source_dir/5_route.odb $source_dir/5_route.sdc
+
+# The committed constraints against the built tree, as sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$source_dir/6_final.spef
+}
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Every instance before the edits, with its cell and place
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Edits inside an incremental global route, so that only the nets they
+# touch are routed again. The margins are those of the flow's own repair.
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(ECO_ROUTE_TCL)
+global_route -start_incremental
+if {[info exists ::env(DONT_USE_CELLS)]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+# Clock slew
+# Sign-off holds clock pins to 60 ps at TT, and the tree builder left a few
+# leaves above it (106.7 ps in runs/signoff_tile_1.rst). A clock driver whose
+# loads see more than 80 ps at WC takes the next larger size.
+set larger {
+    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx3_ASAP7_75t_L
+    ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+set clock_resized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {$worst > 80.0 && [dict exists $larger $cell]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $cell]]
+        incr clock_resized
+        puts [format "eco: %s %s to %s, clock slew %.1f ps at WC" [$inst getName] $cell [dict get $larger $cell] $worst]
+    }
+}
+puts "eco: $clock_resized clock drivers resized"
+
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# ECO_REPAIR_TNS, where a level sets it, bounds setup repair to that
+# percentage of the failing endpoints, besides the worst slack.
+set setup_args [list -setup -setup_margin 10 -skip_last_gasp]
+if {[info exists ::env(ECO_REPAIR_TNS)] && $::env(ECO_REPAIR_TNS) ne ""} {
+    lappend setup_args -repair_tns $::env(ECO_REPAIR_TNS)
+}
+repair_timing {*}$setup_args
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Only new and resized cells move in legalization: every other cell is held
+# where it is routed.
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $changed] new or resized cells"
+
+# Nets to route again: those of every changed cell and of every cell within
+# a micron of one, since a new neighbour can take a pin's access points
+# (DRT-1231 in runs/tile_eco_1.rst).
+proc signal_nets_of {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+# Cells are binned on a 10 um grid, so that the neighbours of a changed
+# cell are found without a search over the whole level.
+set bin [expr {10 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            dict lappend bins $bx,$by $inst
+        }
+    }
+}
+set reroute {}
+set bloat $dbu
+foreach inst $changed {
+    foreach net [signal_nets_of $inst] {
+        dict set reroute [$net getName] $net
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $bloat}]
+    set y0 [expr {[$box yMin] - $bloat}]
+    set x1 [expr {[$box xMax] + $bloat}]
+    set y1 [expr {[$box yMax] + $bloat}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins $bx,$by]} {
+                continue
+            }
+            foreach other [dict get $bins $bx,$by] {
+                set obox [$other getBBox]
+                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+                    continue
+                }
+                foreach net [signal_nets_of $other] {
+                    dict set reroute [$net getName] $net
+                }
+            }
+        }
+    }
+}
+puts "eco: wires of [destroy_wires [dict values $reroute]] nets taken off for routing again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed route. A pin that has no access point left (DRT-1231) gets the
+# wires of every net on its cell taken off, and the route runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 30 -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+        break
+    }
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error "eco: detailed route stopped: $message"
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        regsub -all {\\} $inst_name {} inst_name
+        set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin_name, whose cell $inst_name is not in the database"
+    }
+    puts "eco: attempt $attempt stopped at $pin_name; wires of [destroy_wires [signal_nets_of $inst]] nets on $inst_name taken off"
+}
+if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Slack on fresh extraction of the repaired level
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco: after repair, extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
