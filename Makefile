@@ -48,8 +48,9 @@ $(eval $(call tile_stage,cts,place,$(TILE_CONFIG) constraints/lpm_tile_func.sdc 
 $(eval $(call tile_stage,route,cts,$(TILE_CONFIG) flow/lpm_tile/global_route.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-route,5_route.odb))
 $(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT_USE_CELLS=$(TILE_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds,6_final.gds))
 
-# Repair of the routed tile on its extracted parasitics (eco variant)
-# flow/lpm_tile/eco_repair.tcl reads the base variant's routed database and
+# Repair of the routed tile on its extracted parasitics (eco variant), by the
+# script that both levels share (flow/common/eco_repair.tcl)
+# It reads the base variant's routed database and
 # parasitics and writes the eco variant's 5_route.odb, which the flow then
 # fills, reports and writes to GDS. The tile is signed off, and the top
 # reads its views, from the eco variant.
@@ -59,7 +60,7 @@ TILE_ORFS_ECO    = $(TILE_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TILE_DONT_USE
 .PHONY: tile-eco
 tile-eco: tile-final
 	@mkdir -p $(TILE_STAMPS)
-	@hash=$$( { cat $(TILE_STAMPS)/final; echo '$(TILE_SETTINGS)'; cat flow/lpm_tile/eco_repair.tcl flow/lpm_tile/global_route.tcl flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(TILE_STAMPS)/final; echo '$(TILE_SETTINGS)'; cat flow/lpm_tile/eco_repair.tcl flow/common/eco_repair.tcl flow/lpm_tile/global_route.tcl flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(TILE_STAMPS)/eco ] && [ -f $(TILE_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(TILE_STAMPS)/eco)" = "$$hash" ]; then \
 		echo "tile-eco: inputs unchanged"; \
 	else \

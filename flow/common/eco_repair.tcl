@@ -210,9 +210,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Slack on fresh extraction of the repaired level
+# Slack on fresh extraction of the repaired level. The parasitics read at
+# the start stay in the timer until others are read, so the new extraction
+# is written and read back for each corner (without that, the first run's
+# report after repair repeated the one before it, runs/tile_eco_2.rst).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_eco.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+}
 puts "eco: after repair, extracted"
 report_worst_slack -max
 report_worst_slack -min
