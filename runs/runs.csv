@@ -46,3 +46,9 @@ top_grt_2,lpm_top,global route,,,,0,,,,58e8f5c,0.15 on M4 to M7: overflow cleare
 tile_drt_6,lpm_tile,detailed route,,,,,0,,,2750548,no violation after six iterations in 2 h 25 min beside other runs (14011/2912/2267/70/9/9/0); no antenna violation
 signoff_tile_3,lpm_tile,signoff (slack clocks electrical),-48.2,-413.3,-14.5,,,,,0805609+,second build before its repair stage; 12 setup and 12 hold endpoints; 31 slew pins; clock port skew met; clock slew 177.4 ps at TT on 13 pins; other checks not run
 ci_trial_5,both,ci,,,,,,,,d54dd58,make ci on a clean clone with an empty HOME beside the tile's final stage and the top's global route: 8 passed 0 failed in 1545 s
+top_grt_3,lpm_top,global route,0.4,0.0,15.0,0,,,60464,a616318,on top_cts_5; repair on the worst 5% of failing endpoints (TNS_END_PERCENT=5): setup -136.3 ps on 809 endpoints to +0.4 ps in 1200 rounds (1198 resized of which 957 to SLVT; 164 buffers); hold -20.9 to +15.0 ps with 282 buffers; 7199 s on 6 threads; estimates
+tile_eco_2,lpm_tile,eco repair,-3.4,-7.5,,,0,,,0b2a87b,make tile-eco on 8 threads: 8 clock drivers upsized; 85 slew buffers; setup 14 endpoints to +13.3 ps and hold 26 buffers on the parasitics read at the start; 4360 nets routed again in eight iterations (15986 to 0); 2 h 10 min; database written after extraction and so without the router's patches (runs/tile_eco_2.rst); WNS and TNS from the flow's final report
+tile_abstract_2,lpm_tile,views,,,,,,,,0b2a87b,make tile-abstract on the eco variant: one corner a run; clock insertion 288.8 ps at WC to the mean of 3990 registers on the extracted database
+signoff_tile_4,lpm_tile,signoff,-3.4,-7.5,-50.7,,,4226.3,,14e98d2,whole run on the eco variant: SIGNOFF FAIL; failed routing (patches lost) drc lvs (2 M2 wires missing from the GDS) record; open slack clocks electrical; IR drop VDD now within the tile's share; power 50.1 mW; hold -50.7 ps at FF on 27 endpoints (runs/tile_eco_2.rst)
+scan_shift_tile_2,lpm_tile,scan flush,,,,,,,,14e98d2,make scan-shift-tile on the eco variant's 6_final.v: SCAN PASS 4 chains of 997 and 998 flops; 4138 bits compared
+top_drt_3,lpm_top,detailed route,,,,,,,,a616318,first start on 6 threads beside the tile's sign-off; stopped in its first iteration at 60% (12782 violations) and started again on 12 threads as top_drt_4

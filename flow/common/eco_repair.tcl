@@ -210,6 +210,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before the extraction, which drops the router's
+# patches: the first run extracted first, and its database lost every
+# patch (runs/tile_eco_2.rst).
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # Slack on fresh extraction of the repaired level. The parasitics read at
 # the start stay in the timer until others are read, so the new extraction
 # is written and read back for each corner (without that, the first run's
@@ -224,5 +230,3 @@ puts "eco: after repair, extracted"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
