@@ -103,3 +103,52 @@ round 10), and the route ended clean:
 The stage's slew repair followed (195 buffers), and its timing repair was
 running when this record was written; the stage has not written its
 database, so there is no timing figure from it yet.
+
+That run ended with the session, in timing repair, without a database.
+Its repair worked on every failing endpoint (the flow's 100%) and had
+taken setup from -136.3 ps on 809 endpoints to -47.5 ps in 300 rounds and
+about 50 minutes.
+
+Third run (top_grt_3)
+---------------------
+
+The route stage now passes ``TNS_END_PERCENT=5`` (``flow/lpm_top/lpm_top.mk``),
+so that setup repair works on the worst 5% of the failing endpoints besides
+the worst slack. The run started from the same tree (top_cts_5) on 6
+threads, beside the tile's repair stage, by the flow's own ``do-5_1_grt``
+with the stage's settings, since ``make top-route`` would first have
+rebuilt the tile's view from the tile's newer tree and the top's tree with
+it. The rounds and the slew repair repeated the second run's figures
+(991,723 um, 195 buffers). Then:
+
+.. code-block:: text
+
+   repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 5 -verbose
+   [INFO RSZ-0094] Found 809 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 40 out of 809 (5.00%) violating endpoints...
+       final |  14 | 1198 |  164 |  2 |  81 | +0.0% |    0.365 |  0.0 |  0.0 |  0 | u_search.group\[3\].u_group.slot\[7\].u_context.best_length\[2\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 1198 instances: 241 up, 0 up match, 0 down, 957 VT
+   [INFO RSZ-0046] Found 570 endpoints with hold violations.
+       final |  0 |  282 |  0 | +0.0% |  15.002 |   0.000 | u_search.u_ingress.slot[3].entry[49]$_DFF_P_/SI
+   Took 5812 seconds: repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 5 -verbose
+
+Setup repair ran 850 rounds on the worst slack, then its last rounds over
+the 229 endpoints that still failed, and ended with none failing on the
+global-route estimates. 957 of its 1,198 changes were swaps to SLVT. Hold
+repair then took 570 failing endpoints, most of them scan inputs, to +15.0
+ps with 282 buffers. The stage took 2 h (7,199 s), 1 h 37 min of it in
+repair, and wrote 60,464 cells.
+
+Detailed route
+--------------
+
+A first start on 6 threads beside the tile's sign-off run reached 60% of
+its first iteration in 28 minutes (12,782 violations) and was stopped, to
+start again on 12 threads (top_drt_4), which shared the machine with the
+tile's run for its first half hour. The
+route reads the run-time abstract of the tile after its first tree of this
+build, as the top's earlier stages did. The routed tile's abstract, written
+later, obstructs M1 to
+M6 up to 128.039 um in y instead of 127.463 um, so top wires within that
+0.58 um strip under the tile's north edge would overlap the tile in the
+merged GDS.

@@ -4,7 +4,7 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 ![Routed lpm_tile: SRAM macros grey, flops blue, other cells green](doc/img/lpm_tile_final.png)
 
-The picture is the routed tile of the first build, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level, and doc/img/lpm_top_congestion.png the top's global-route congestion map (runs/top_route_1.rst). Both levels are being built a second time with a new clock plan in the tile (runs/tile_build_3.rst). The tile's second build is routed with no violation and written to GDS, and has had a first timing sign-off before its repair stage (signoff_tile_3). The top was in its global-route stage's timing repair when the session ended.
+The picture is the routed tile of its second build after the repair stage on its routed database (`make tile-eco`, tile_eco_2), drawn from its final DEF by flow/lpm_tile/picture.py (`make tile-final-picture`): eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level, and doc/img/lpm_top_congestion.png the top's global-route congestion map (runs/top_route_1.rst). Both levels are in their second build, with a new clock plan in the tile (runs/tile_build_3.rst). The tile's second build has been repaired on its routed database and signed off in a whole run that fails (signoff_tile_4, runs/tile_eco_2.rst). The top's second build is routed globally with its timing met on estimates (top_grt_3) and was in detailed routing at this commit (top_drt_4).
 
 ## RTL freeze
 
@@ -16,10 +16,10 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk`, tile | 1.0 GHz | second build, routed, before its repair stage: setup WNS -48.2 ps, 12 of 9,120 endpoints miss; hold WNS -14.5 ps at FF, 12 endpoints. First build: setup -153.8 ps, 634 endpoints; hold -7.0 ps | `signoff run signoff/lpm_tile.toml --only slack,clocks,electrical` (signoff_tile_3), signoff_tile_1; runs/tile_build_3.rst |
-| core clock `clk`, top | 1.0 GHz | placed: setup WNS -5.0 ps, TNS -83.1 ps; hold -1.2 ps at FF. After the tree: setup -27.3 ps on two tile scan inputs, hold +14.1 ps, placement parasitics | `make top-cts` (top_place_5, top_cts_5) |
+| core clock `clk`, tile | 1.0 GHz | second build after its repair stage: setup WNS -3.4 ps, 4 of 9,120 endpoints miss; hold WNS -50.7 ps at FF on 27 endpoints and -16.8 ps at TT on 14, SRAM write data with the SRAM clocked late through its tap (miss). Before the repair stage: setup -48.2 ps, hold -14.5 ps | `signoff run signoff/lpm_tile.toml` (signoff_tile_4), signoff_tile_3; runs/tile_eco_2.rst |
+| core clock `clk`, top | 1.0 GHz | placed: setup WNS -5.0 ps, TNS -83.1 ps; hold -1.2 ps at FF. After the tree: setup -27.3 ps on two tile scan inputs, hold +14.1 ps, placement parasitics. Global route after repair: setup +0.4 ps, hold +15.0 ps, estimates | `make top-cts` (top_place_5, top_cts_5); top_grt_3 |
 | register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_place_5, top_cts_5 |
-| scan shift | 100 MHz | tile sign-off in `shift`: hold WNS -7.0 ps, setup met | signoff_tile_1 |
+| scan shift | 100 MHz | tile sign-off in `shift`: setup met, hold as in `func` (-50.7 ps at FF) | signoff_tile_4 |
 | key input and result output delay | 400 ps and 500 ps | set against the mean clock arrival; top not routed | |
 | register-port delay, each way | 1.8 ns | as above | |
 | throughput | at most 2.0 cycles per lookup | 1.651 | bench `+test=workload` (signoff_tile_1 and `make ci`) |
@@ -30,12 +30,12 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | channels between tiles | at most 12 um | 11.976 um west, 11.964 um north | `make targets` (targets_1) |
 | outline | 2.5 to 1, northeast notch a third by a half | 695.25 x 278.10 um, 2.500 to 1, notch 231.75 x 139.05 um | doc/outline.rst, targets_1 |
 | channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% by track count; global-route congestion map: mean 48.7%, 42.2% and 49.2%, no overflow in the channels | `make top-channels` on top_place_4; `make top-congestion CONGESTION_ROUNDS=5` on top_cts_5 (top_grt_map_1) |
-| tile clock insertion and skew | (own figure) | second build, after the tree: 302.4 ps insertion at WC, estimated (tile_cts_5); routed: port skew met, clock slew 177.4 ps at TT on 13 pins against 60 ps (signoff_tile_3). First build, routed: 427.3 ps insertion, 176.3 ps skew at WC; port registers up to 66.5 ps from the mean against 50 ps | `make tile-cts`, signoff_tile_3, targets_1, signoff_tile_1 |
+| tile clock insertion and skew | (own figure) | second build, routed and repaired: 288.8 ps insertion at WC to the mean of 3,990 registers, extracted (tile_abstract_2); 302.4 ps estimated after the tree (tile_cts_5); clock port skew met; clock slew 162.1 ps at TT on 5 pins against 60 ps (signoff_tile_4). First build, routed: 427.3 ps insertion, 176.3 ps skew at WC | `make tile-abstract` (tile_abstract_2), signoff_tile_4, tile_cts_5, targets_1 |
 | top tile-clock lead | tile pins early by the tile's insertion delay | 296.6 to 314.0 ps early at WC against 302.4 ps; top register mean 588.4 ps at WC (741.2 ps in the first build) | top_cts_5, runs/top_cts_plan.rst |
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 59.6 ps and response registers within 74.5 ps of their common mean at WC (miss) | `make targets` on the top's tree (targets_2) |
-| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile: VDD 1.39% (miss), VSS within 1.0%; 50.3 mW on the workload; top not routed | signoff_tile_2, runs/signoff_tile_2.rst |
+| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile: VDD 0.38%, VSS 0.42%, 50.1 mW on the workload (first build: VDD 1.39%); top not routed | signoff_tile_4, signoff_tile_2 |
 | ECO for the kit's late release | no banned cell, 90% of cells in place | not started | |
-| sign-off | SIGNOFF PASS at every level | tile, first build: SIGNOFF FAIL (whole run); second build: slack, clocks and electrical only, FAIL, misses in signoff/pending; top: not run, not routed | signoff_tile_1, signoff_tile_3 |
+| sign-off | SIGNOFF PASS at every level | tile, second build after repair: SIGNOFF FAIL, failed routing, drc and lvs (the repair stage's database lost the router's patches; two M2 wires missing from the GDS) and record; open slack, clocks and electrical; every miss in signoff/pending. Top: not run, not routed | signoff_tile_4, runs/tile_eco_2.rst |
 
 `QUEUE_DEPTH` is 8, the depth whose tile comes nearest 22,000 cells (10,893 at 2, 14,823 at 4, 22,390 at 8; runs/tile_synthesis_depth.rst). The cycle model set 8 lookup contexts per lane group (doc/model.rst). The top's 50,190 cells are well above the planned 18,000, and the specification's size section gives the reason.
 
@@ -46,15 +46,16 @@ Closed:
 - the specification, interface, design review (R1 to R16), outline and integration notes in doc/, and the reference models (`make model`);
 - the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs) with the tile-port rules in doc/integration.rst; coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile, and the mutant check catches 27 of 30 and 17 of 20 at the top, 30 of 30 and 20 of 20 in the tile (CI trials at f3eaec4 and d54dd58, ci_trial_4 and ci_trial_5);
 - the tile of the first build through routing with no violation, fill and GDS, its abstract and timing views one corner a run, and a whole `signoff run` on it (signoff_tile_1);
-- the tile's second build through its tree, global routing with no overflow (tile_grt_6), detailed routing with no violation (tile_drt_6), fill and GDS: the builder's SRAM macro tree is gone and the tree is 302.4 ps deep at WC against 464.4 ps;
-- the top's second build through placement (top_place_5), its planned tree (top_cts_5) and a global route with no overflow (top_grt_2), and its global-route congestion map (top_grt_map_1, design review R5);
+- the tile's second build through its tree, global routing with no overflow (tile_grt_6), detailed routing with no violation (tile_drt_6), fill and GDS, then its repair stage on the routed database (`make tile-eco`, tile_eco_2), its views one corner a run (288.8 ps clock insertion at WC) and a whole `signoff run` (signoff_tile_4): setup is within 3.4 ps on 4 endpoints, IR drop is 0.38% (VDD) and 0.42% (VSS), and placement, grid, equivalence, crossings, power, coverage, bench, gate-level simulation and mutants pass;
+- the top's second build through placement (top_place_5), its planned tree (top_cts_5) and a global route with no overflow whose repair meets setup (+0.4 ps) and hold (+15.0 ps) on estimates (top_grt_3), and its global-route congestion map (top_grt_map_1, design review R5);
 - the own checks: four-state reset simulation (Icarus, FOUR-STATE PASS), the scan flush (SCAN PASS on the tile's four chains of its final netlist, and on all 24 chains of the placed top with the routed tile's netlist in its four tiles), channel track loads, floorplan and placement checks, the targets check (`make targets`) and the flat timing script (`make flat-timing`), each seen to fail on a bad input in tests/cases/.
 
 Open, each with its figure in signoff/pending or above:
 
-- The tile's second build is routed with no violation in six iterations (tile_drt_6) and written to GDS. Before its repair stage it misses setup by 48.2 ps on 12 endpoints (an SRAM read path, the SRAM clocked about 110 ps late through its tap), hold by 14.5 ps at FF, data slew on 31 pins (392 ps) and clock slew on 13 pins (177.4 ps at TT); capacitance and clock port skew now pass (signoff_tile_3). The repair stage on the routed database (`make tile-eco`) is written but has not run, and the tile's views, whole sign-off run, VDD drop (1.39% against 1.0% in the first build) and placement, routing, DRC and LVS checks on this build follow it.
-- The top is not routed: its first global route kept about 30 cells of overflow in the strip between the east tile and the notch and in its own logic (runs/top_route_1.rst). The second, with more room on M4 to M7, ended with no overflow (top_grt_2), but its stage was still in timing repair at this commit and wrote no database. So it has no GDS and no sign-off run, and flat timing has no final netlist of the top to read. The congestion map of a five-round global route with the new adjustments (doc/img/lpm_top_congestion.png, `make top-congestion CONGESTION_ROUNDS=5`) shows the channels at 42% to 49% on average and no overflow there; its 32 overflow lie in two columns of the top's own logic (runs/top_route_1.rst).
-- The top's tree misses setup by 27.3 ps on two tile scan inputs after its stage's repair (top_cts_5).
+- The tile's repair stage extracted parasitics before writing its database, and the extraction drops the router's patches: sign-off's routing and DRC checks fail on minimum-area, corner-spacing and via-enclosure markers across the tile, and two M2 wires are missing from its GDS (signoff_tile_4, runs/tile_eco_2.rst). The script now writes first; the eco variant is to be built again.
+- The tile misses hold by 50.7 ps at FF on 27 endpoints (configuration words to SRAM write data). The SRAM is clocked about 160 ps after those registers at FF, since its tap sits at the far end of its feed net; the tree stage is to give the tap a branch of its own. Setup misses by 3.4 ps on 4 endpoints, data slew by 8.4 ps on 8 pins at FF, and clock slew reaches 162.1 ps at TT on 5 pins behind a configuration word's clock gate (signoff_tile_4).
+- The top is not yet routed in detail: its detailed route was running at this commit (top_drt_4), on the run-time abstract of the tile after its first tree, whose obstruction stops 0.58 um short of the routed tile's under its north edge (runs/top_route_1.rst). So the top has no GDS and no sign-off run, and flat timing has no final netlist of the top to read. The top's tree was built on that view too; the one-command build (`make signoff`) builds the top's tree on the routed tile's views.
+- The top's tree was balanced to the tile's 302.4 ps estimated insertion, against 288.8 ps on the routed tile (top_cts_5, tile_abstract_2).
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
 - The top's draw leaves three mutants on tile instances and three that change only an order the specification leaves free (doc/design_review.rst).
 - The ECO for the kit's late release is not started.
