@@ -96,10 +96,20 @@ tree stage, so that the SRAM is not clocked 160 ps after the registers that
 write it. The flow's hold repair in this stage saw +6.1 ps, on the
 parasitics read at the start for every net it had not touched.
 
-The two wires missing from the GDS are the last M2 segments of two routes
-that step from M1 up to M3 and back down to M2 in one DEF statement
-(``banks\[3\].u_bank.u_queue.slots\[7\].next_data\[9\]`` and ``_01250_``
-in ``6_final.def``). What drops them on the way to the GDS was not traced.
+The two wires missing from the GDS sit at the ends of two routes that the
+DEF closes with a 3 nm step of zero extension. For
+``banks\[3\].u_bank.u_queue.slots\[7\].next_data\[9\]`` in ``6_final.def``:
+
+.. code-block:: text
+
+   + ROUTED M1 ( 155961 7605 ) VIA12 ( 156393 * ) VIA23 ( * 7443 ) VIA23 ( 156750 * )
+    ( 156753 * 0 ) ;
+
+Read with KLayout's Python module, the GDS has that M2 wire from 156.384 to
+156.753 um, ending at the zero-extension point; sign-off's point, 156.756
+um, lies just beyond that end, where it reads metal in the database. The other
+wire (``_01250_``, at 56.994 30.123 um) ends the same way. Why the router
+left these steps was not traced.
 
 Other checks passed: placement, grid, size, structure, design, macros,
 equiv, parasitics, corners, crossings, exceptions, constrained, sdc,
