@@ -52,3 +52,4 @@ tile_abstract_2,lpm_tile,views,,,,,,,,0b2a87b,make tile-abstract on the eco vari
 signoff_tile_4,lpm_tile,signoff,-3.4,-7.5,-50.7,,,4226.3,,14e98d2,whole run on the eco variant: SIGNOFF FAIL; failed routing (patches lost) drc lvs (2 M2 wires missing from the GDS) record; open slack clocks electrical; IR drop VDD now within the tile's share; power 50.1 mW; hold -50.7 ps at FF on 27 endpoints (runs/tile_eco_2.rst)
 scan_shift_tile_2,lpm_tile,scan flush,,,,,,,,14e98d2,make scan-shift-tile on the eco variant's 6_final.v: SCAN PASS 4 chains of 997 and 998 flops; 4138 bits compared
 top_drt_3,lpm_top,detailed route,,,,,,,,a616318,first start on 6 threads beside the tile's sign-off; stopped in its first iteration at 60% (12782 violations) and started again on 12 threads as top_drt_4
+ci_trial_6,both,ci,,,,,,,,d1a08c7,make ci on a clean clone with an empty HOME beside the top's detailed route on 12 threads: 8 passed 0 failed in 2872 s
