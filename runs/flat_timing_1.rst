@@ -40,3 +40,58 @@ net ``probe_valid[0]`` from a run-time copy of the tile's SPEF; on
 estimated SPEFs it added exactly four partly unannotated drivers, one a
 tile, and the run failed. On the routed tile it waits for the top's
 routed database.
+
+Second run: both levels routed (flat_timing_2)
+----------------------------------------------
+
+``make flat-timing`` with ``FLAT_JOBS=2 FLAT_THREADS=3``, on the routed
+top's ``6_final.v`` and ``6_final.spef`` (copies taken after the top's
+first final stage wrote them; the second wrote the same netlist, and a
+SPEF that differs only in its date line) and the repaired tile's
+(``eco`` variant). Every driver was annotated. Worst slack by group, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - setup, top to tiles
+     - -45.6
+     - 234.3
+     - 8954.4
+     - 9234.3
+   * - setup, tiles to top
+     - -28.8
+     - 124.8
+     - 8996.1
+     - 9146.5
+   * - setup, inside the top
+     - -85.9
+     - 243.1
+     - 664.2
+     - 823.4
+   * - hold, top to tiles
+     - 165.1
+     - 43.3
+     - 165.1
+     - 43.3
+   * - hold, tiles to top
+     - -15.8
+     - -9.0
+     - -15.8
+     - -9.0
+
+The worst setup path between the levels runs from a lane register of the
+top to ``u_tile_3/lane_row[14]``; the worst from the tiles ends at
+``scan_out[8]``. Hold from the tiles to the top fails on
+``response_parity_error`` into ``u_search.perr_event[15]``. The top's tree
+was balanced to the tile's estimated insertion (302.4 ps), and the routed
+tile's is 288.8 ps, so the tiles launch about 14 ps earlier than planned.
+Setup inside the top (-85.9 ps, arbiter to a lane's valid register) is worse
+than the +0.4 ps of its global-route estimates (top_grt_3). Inside the
+tiles the figures equal the tile's sign-off (setup -3.4 ps, hold -50.3 ps
+against -50.7 ps at FF). The run ends in FLAT TIMING FAIL, as it must with
+these misses. Run times were 199 to 262 s a run.

@@ -53,3 +53,6 @@ signoff_tile_4,lpm_tile,signoff,-3.4,-7.5,-50.7,,,4226.3,,14e98d2,whole run on t
 scan_shift_tile_2,lpm_tile,scan flush,,,,,,,,14e98d2,make scan-shift-tile on the eco variant's 6_final.v: SCAN PASS 4 chains of 997 and 998 flops; 4138 bits compared
 top_drt_3,lpm_top,detailed route,,,,,,,,a616318,first start on 6 threads beside the tile's sign-off; stopped in its first iteration at 60% (12782 violations) and started again on 12 threads as top_drt_4
 ci_trial_6,both,ci,,,,,,,,d1a08c7,make ci on a clean clone with an empty HOME beside the top's detailed route on 12 threads: 8 passed 0 failed in 2872 s
+top_drt_4,lpm_top,detailed route,,,,,0,,,a616318,12 threads: no violation after six iterations (27202/5758/4811/163/13/0) in 2 h 18 min; 863372 um and 827025 vias; peak 31 GB; on the run-time abstract of the tile after its first tree (runs/top_route_1.rst)
+top_final_2,lpm_top,final,,,,,,,60472,a616318+,do-finish and do-gds on the routed top with the repaired tile's GDS merged; the first attempt stopped in the final report's drop analysis (PSM-0021, M8 and M9 without resistance) and flow/lpm_top/final_report_rc.tcl gives them one; the flow's own drop report then read 43.4% worst and 5.5% average on VDD at WC with its default supply points (not read further)
+flat_timing_2,both,flat timing,-85.9,,-15.8,,,,,a616318+,make flat-timing on both routed levels: setup top to tiles -45.6 ps and tiles to top -28.8 ps at SS; hold tiles to top -15.8 ps (SS) and -9.0 ps (FF); inside the top -85.9 ps; FLAT TIMING FAIL (runs/flat_timing_1.rst)

@@ -152,3 +152,39 @@ later, obstructs M1 to
 M6 up to 128.039 um in y instead of 127.463 um, so top wires within that
 0.58 um strip under the tile's north edge would overlap the tile in the
 merged GDS.
+
+The second start (top_drt_4) ended with no violation after six
+iterations, in 2 h 18 min on 12 threads, with a peak of 31 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27202.
+   [INFO DRT-0199]   Number of violations = 5758.
+   [INFO DRT-0199]   Number of violations = 4811.
+   [INFO DRT-0199]   Number of violations = 163.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 863372 um.
+   Total number of vias = 827025.
+
+The iterations took 36, 44, 29, 15, 3 and 2 minutes, after 8 minutes of
+pin access. The route stage's antenna check found no violation.
+
+Final stage
+-----------
+
+The first ``do-finish`` on the routed top wrote ``6_final.odb``, its DEF,
+netlist and SPEF, then stopped in the final report's drop analysis:
+
+.. code-block:: text
+
+   [WARNING PSM-0020] M8 has zero resistance.
+   [WARNING PSM-0020] M9 has zero resistance.
+   [ERROR PSM-0021] Resistance map constains invalid values.
+
+The top's grid has straps on M8 and M9, to which the platform gives no
+resistance. ``flow/lpm_top/final_report_rc.tcl``, run before the final
+report (``PRE_FINAL_REPORT_TCL`` in ``flow/lpm_top/final.mk``), now gives
+them one, and the stage ran again. The picture of the routed top,
+``doc/img/lpm_top_final.png``, is drawn from the final DEF (``make
+top-final-picture``).

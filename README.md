@@ -4,7 +4,7 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 ![Routed lpm_tile: SRAM macros grey, flops blue, other cells green](doc/img/lpm_tile_final.png)
 
-The picture is the routed tile of its second build after the repair stage on its routed database (`make tile-eco`, tile_eco_2), drawn from its final DEF by flow/lpm_tile/picture.py (`make tile-final-picture`): eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level, and doc/img/lpm_top_congestion.png the top's global-route congestion map (runs/top_route_1.rst). Both levels are in their second build, with a new clock plan in the tile (runs/tile_build_3.rst). The tile's second build has been repaired on its routed database and signed off in a whole run that fails (signoff_tile_4, runs/tile_eco_2.rst). The top's second build is routed globally with its timing met on estimates (top_grt_3) and was in detailed routing at this commit (top_drt_4).
+The picture is the routed tile of its second build after the repair stage on its routed database (`make tile-eco`, tile_eco_2), drawn from its final DEF by flow/lpm_tile/picture.py (`make tile-final-picture`): eight bank macros along the north edge, the logic in the southern strip and the lower bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the placed top level, and doc/img/lpm_top_congestion.png the top's global-route congestion map (runs/top_route_1.rst). Both levels are in their second build, with a new clock plan in the tile (runs/tile_build_3.rst). The tile's second build has been repaired on its routed database and signed off in a whole run that fails (signoff_tile_4, runs/tile_eco_2.rst). The top's second build is routed with no violation (top_drt_4) and written to GDS with the repaired tile's layout merged in; doc/img/lpm_top_final.png shows it (`make top-final-picture`).
 
 ## RTL freeze
 
@@ -20,7 +20,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | core clock `clk`, top | 1.0 GHz | placed: setup WNS -5.0 ps, TNS -83.1 ps; hold -1.2 ps at FF. After the tree: setup -27.3 ps on two tile scan inputs, hold +14.1 ps, placement parasitics. Global route after repair: setup +0.4 ps, hold +15.0 ps, estimates | `make top-cts` (top_place_5, top_cts_5); top_grt_3 |
 | register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_place_5, top_cts_5 |
 | scan shift | 100 MHz | tile sign-off in `shift`: setup met, hold as in `func` (-50.7 ps at FF) | signoff_tile_4 |
-| key input and result output delay | 400 ps and 500 ps | set against the mean clock arrival; top not routed | |
+| key input and result output delay | 400 ps and 500 ps | set against the mean clock arrival; in the top's sign-off slack | signoff_top_1 |
 | register-port delay, each way | 1.8 ns | as above | |
 | throughput | at most 2.0 cycles per lookup | 1.651 | bench `+test=workload` (signoff_tile_1 and `make ci`) |
 | latency without contention | at most 55 cycles | 54 | bench `+test=latency` |
@@ -54,7 +54,9 @@ Open, each with its figure in signoff/pending or above:
 
 - The tile's repair stage extracted parasitics before writing its database, and the extraction drops the router's patches: sign-off's routing and DRC checks fail on minimum-area, corner-spacing and via-enclosure markers across the tile, and two M2 wires are missing from its GDS (signoff_tile_4, runs/tile_eco_2.rst). The script now writes first; the eco variant is to be built again.
 - The tile misses hold by 50.7 ps at FF on 27 endpoints (configuration words to SRAM write data). The SRAM is clocked about 160 ps after those registers at FF, since its tap sits at the far end of its feed net; the tree stage is to give the tap a branch of its own. Setup misses by 3.4 ps on 4 endpoints, data slew by 8.4 ps on 8 pins at FF, and clock slew reaches 162.1 ps at TT on 5 pins behind a configuration word's clock gate (signoff_tile_4).
-- The top is not yet routed in detail: its detailed route was running at this commit (top_drt_4), on the run-time abstract of the tile after its first tree, whose obstruction stops 0.58 um short of the routed tile's under its north edge (runs/top_route_1.rst). So the top has no GDS and no sign-off run, and flat timing has no final netlist of the top to read. The top's tree was built on that view too; the one-command build (`make signoff`) builds the top's tree on the routed tile's views.
+- The top is routed with no violation (top_drt_4) and written to GDS, on the run-time abstract of the tile after its first tree, whose obstruction stops 0.58 um short of the routed tile's under its north edge (runs/top_route_1.rst); its tree was built on that view too. The one-command build (`make signoff`) builds the top on the routed tile's views.
+- Flat timing of both routed levels fails (flat_timing_2, runs/flat_timing_1.rst): setup -85.9 ps inside the top, -45.6 ps from the top to the tiles and -28.8 ps from the tiles to the top at SS, and hold -15.8 ps (SS) and -9.0 ps (FF) from the tiles to the top. The top's repair stage on its routed database (`make top-eco`) is written and has not run.
+- The flow's final report on the top reads a worst VDD drop of 43.4% at WC (5.5% average) with its own supply points; sign-off's IR check has not run on the top.
 - The top's tree was balanced to the tile's 302.4 ps estimated insertion, against 288.8 ps on the routed tile (top_cts_5, tile_abstract_2).
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
 - The top's draw leaves three mutants on tile instances and three that change only an order the specification leaves free (doc/design_review.rst).
