@@ -56,3 +56,5 @@ ci_trial_6,both,ci,,,,,,,,d1a08c7,make ci on a clean clone with an empty HOME be
 top_drt_4,lpm_top,detailed route,,,,,0,,,a616318,12 threads: no violation after six iterations (27202/5758/4811/163/13/0) in 2 h 18 min; 863372 um and 827025 vias; peak 31 GB; on the run-time abstract of the tile after its first tree (runs/top_route_1.rst)
 top_final_2,lpm_top,final,,,,,,,60472,a616318+,do-finish and do-gds on the routed top with the repaired tile's GDS merged; the first attempt stopped in the final report's drop analysis (PSM-0021, M8 and M9 without resistance) and flow/lpm_top/final_report_rc.tcl gives them one; the flow's own drop report then read 43.4% worst and 5.5% average on VDD at WC with its default supply points (not read further)
 flat_timing_2,both,flat timing,-85.9,,-15.8,,,,,a616318+,make flat-timing on both routed levels: setup top to tiles -45.6 ps and tiles to top -28.8 ps at SS; hold tiles to top -15.8 ps (SS) and -9.0 ps (FF); inside the top -85.9 ps; FLAT TIMING FAIL (runs/flat_timing_1.rst)
+signoff_top_1,lpm_top,signoff (slack clocks electrical),-85.9,-13370,-4.4,,,,,fc34e3d,routed top in both modes: setup 531 of 22726 endpoints inside the top; output setup -18.9 ps on 2 scan outputs; hold 2 endpoints at FF; slew 733 pins at SS (473.4 ps) and capacitance 35 pins (106.6 fF); the clocks group had not ended when the figures were landed
+signoff_top_2,lpm_top,signoff (lvs routing),,,,,0,,,fc34e3d,routed top: routing 6 of 6 passed (863380 um); lvs fails on 1 short joining net1015 net1306 net1308 and reg_rdata[0]

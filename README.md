@@ -17,7 +17,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock `clk`, tile | 1.0 GHz | second build after its repair stage: setup WNS -3.4 ps, 4 of 9,120 endpoints miss; hold WNS -50.7 ps at FF on 27 endpoints and -16.8 ps at TT on 14, SRAM write data with the SRAM clocked late through its tap (miss). Before the repair stage: setup -48.2 ps, hold -14.5 ps | `signoff run signoff/lpm_tile.toml` (signoff_tile_4), signoff_tile_3; runs/tile_eco_2.rst |
-| core clock `clk`, top | 1.0 GHz | placed: setup WNS -5.0 ps, TNS -83.1 ps; hold -1.2 ps at FF. After the tree: setup -27.3 ps on two tile scan inputs, hold +14.1 ps, placement parasitics. Global route after repair: setup +0.4 ps, hold +15.0 ps, estimates | `make top-cts` (top_place_5, top_cts_5); top_grt_3 |
+| core clock `clk`, top | 1.0 GHz | routed: setup WNS -85.9 ps, 531 of 22,726 endpoints miss; hold -4.4 ps at FF on 2 endpoints (miss). Global route after repair, estimates: setup +0.4 ps, hold +15.0 ps. Flat, both levels routed: setup -45.6 ps top to tiles, -28.8 ps tiles to top; hold -15.8 ps tiles to top | `signoff run signoff/lpm_top.toml --only slack,clocks,electrical` (signoff_top_1); top_grt_3; `make flat-timing` (flat_timing_2) |
 | register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_place_5, top_cts_5 |
 | scan shift | 100 MHz | tile sign-off in `shift`: setup met, hold as in `func` (-50.7 ps at FF) | signoff_tile_4 |
 | key input and result output delay | 400 ps and 500 ps | set against the mean clock arrival; in the top's sign-off slack | signoff_top_1 |
@@ -35,7 +35,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 59.6 ps and response registers within 74.5 ps of their common mean at WC (miss) | `make targets` on the top's tree (targets_2) |
 | static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile: VDD 0.38%, VSS 0.42%, 50.1 mW on the workload (first build: VDD 1.39%); top not routed | signoff_tile_4, signoff_tile_2 |
 | ECO for the kit's late release | no banned cell, 90% of cells in place | not started | |
-| sign-off | SIGNOFF PASS at every level | tile, second build after repair: SIGNOFF FAIL, failed routing, drc and lvs (the repair stage's database lost the router's patches; two M2 wires missing from the GDS) and record; open slack, clocks and electrical; every miss in signoff/pending. Top: not run, not routed | signoff_tile_4, runs/tile_eco_2.rst |
+| sign-off | SIGNOFF PASS at every level | tile, second build after repair: SIGNOFF FAIL, failed routing, drc and lvs (the repair stage's database lost the router's patches; two M2 wires missing from the GDS) and record; open slack, clocks and electrical. Top, routed: slack and electrical fail in both modes (setup -85.9 ps, hold -4.4 ps, slew on 733 pins, capacitance on 35); routing passes, and lvs fails on one short (reg_rdata[0] with three nets); the clocks group had not ended at this commit, and the other groups (drc, IR, power and the rest) have not run on the top. Every miss seen is in signoff/pending | signoff_tile_4, signoff_top_1, signoff_top_2; runs/tile_eco_2.rst, runs/top_route_1.rst |
 
 `QUEUE_DEPTH` is 8, the depth whose tile comes nearest 22,000 cells (10,893 at 2, 14,823 at 4, 22,390 at 8; runs/tile_synthesis_depth.rst). The cycle model set 8 lookup contexts per lane group (doc/model.rst). The top's 50,190 cells are well above the planned 18,000, and the specification's size section gives the reason.
 
