@@ -49,7 +49,8 @@ $(eval $(call tile_stage,route,cts,$(TILE_CONFIG) flow/lpm_tile/global_route.tcl
 $(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT_USE_CELLS=$(TILE_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds,6_final.gds))
 
 # Repair of the routed tile on its extracted parasitics (eco variant), by the
-# script that both levels share (flow/common/eco_repair.tcl)
+# script that both levels share (flow/common/eco_repair.tcl), in two passes:
+# the second repairs what the first one's routing left, on a new extraction.
 # It reads the base variant's routed database and
 # parasitics and writes the eco variant's 5_route.odb, which the flow then
 # fills, reports and writes to GDS. The tile is signed off, and the top
@@ -66,6 +67,8 @@ tile-eco: tile-final
 	else \
 		rm -f $(TILE_STAMPS)/eco $(TILE_ECO_RESULTS)/5_route.odb && mkdir -p $(TILE_ECO_RESULTS) && \
 		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco TILE_ECO_SOURCE=../$(TILE_VARIANT) && \
+		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_2 TILE_ECO_SOURCE=. \
+			ECO_SPEF=5_route_eco.spef ECO_CLOCK_RESIZE=0 && \
 		$(TILE_ORFS_ECO) DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds && \
 		echo $$hash > $(TILE_STAMPS)/eco; \
 	fi

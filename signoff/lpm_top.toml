@@ -10,6 +10,12 @@ synth = "$top_results/1_2_yosys.v"
 odb = "$top_results/6_final.odb"
 gds = "$top_results/6_final.gds"
 
+# The bench's workload run drives reg_clk at 1.3 ns, faster than the 4 ns
+# that func signs off. Power and IR read the same workload with reg_clk at
+# the bench's default of 4 ns.
+[power]
+workload = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_top_func.sdc"]

@@ -9,8 +9,17 @@
 # Settings from the level's wrapper: ECO_SOURCE (the base variant's results,
 # relative to this variant's), ECO_SDC (the level's committed constraints)
 # and ECO_ROUTE_TCL (the level's global-route resources).
+#
+# A second pass reads the first pass's database and extraction
+# (ECO_SOURCE=., ECO_SPEF=5_route_eco.spef) and leaves the clock drivers
+# alone (ECO_CLOCK_RESIZE=0). The first pass repairs on the parasitics of the
+# route before it, and the nets it routes again can read worse afterwards:
+# the tile's SRAM clock feed, routed again after its driver was upsized, put
+# hold at FF at -50.7 ps where the repair had seen +6.1 ps (runs/tile_eco_2.rst).
 
 set source_dir $::env(ECO_SOURCE)
+set source_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "6_final.spef"}]
+set clock_resize [expr {[info exists ::env(ECO_CLOCK_RESIZE)] ? $::env(ECO_CLOCK_RESIZE) : 1}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $source_dir/5_route.odb $source_dir/5_route.sdc
 
@@ -19,7 +28,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$source_dir/6_final.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$source_dir/$source_spef
 }
 puts "eco: before repair"
 report_worst_slack -max
@@ -38,6 +47,12 @@ foreach inst [$block getInsts] {
 # Edits inside an incremental global route, so that only the nets they
 # touch are routed again. The margins are those of the flow's own repair.
 remove_fillers
+# A level's own edits before routing (ECO_PRE_ROUTE_TCL), which may add
+# obstructions and name nets to route again in eco_extra_nets
+set eco_extra_nets {}
+if {[info exists ::env(ECO_PRE_ROUTE_TCL)] && $::env(ECO_PRE_ROUTE_TCL) ne ""} {
+    source $::env(ECO_PRE_ROUTE_TCL)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(ECO_ROUTE_TCL)
@@ -58,7 +73,7 @@ set larger {
 }
 set clock_resized 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {!$clock_resize || [$net getSigType] ne "CLOCK"} {
         continue
     }
     set driver [$net getFirstOutput]
@@ -152,6 +167,9 @@ foreach inst [$block getInsts] {
     }
 }
 set reroute {}
+foreach net $eco_extra_nets {
+    dict set reroute [$net getName] $net
+}
 set bloat $dbu
 foreach inst $changed {
     foreach net [signal_nets_of $inst] {
@@ -179,13 +197,14 @@ foreach inst $changed {
         }
     }
 }
-puts "eco: wires of [destroy_wires [dict values $reroute]] nets taken off for routing again"
+set taken_off [destroy_wires [dict values $reroute]]
+puts "eco: wires of $taken_off nets taken off for routing again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed route. A pin that has no access point left (DRT-1231) gets the
 # wires of every net on its cell taken off, and the route runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 30 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {$taken_off > 0} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
         break
     }
