@@ -58,3 +58,12 @@ top_final_2,lpm_top,final,,,,,,,60472,a616318+,do-finish and do-gds on the route
 flat_timing_2,both,flat timing,-85.9,,-15.8,,,,,a616318+,make flat-timing on both routed levels: setup top to tiles -45.6 ps and tiles to top -28.8 ps at SS; hold tiles to top -15.8 ps (SS) and -9.0 ps (FF); inside the top -85.9 ps; FLAT TIMING FAIL (runs/flat_timing_1.rst)
 signoff_top_1,lpm_top,signoff (slack clocks electrical),-85.9,-13370,-4.4,,,,,fc34e3d,routed top in both modes: setup 531 of 22726 endpoints inside the top; output setup -18.9 ps on 2 scan outputs; hold 2 endpoints at FF; slew 733 pins at SS (473.4 ps) and capacitance 35 pins (106.6 fF); the clocks group had not ended when the figures were landed
 signoff_top_2,lpm_top,signoff (lvs routing),,,,,0,,,fc34e3d,routed top: routing 6 of 6 passed (863380 um); lvs fails on 1 short joining net1015 net1306 net1308 and reg_rdata[0]
+tile_eco_3,lpm_tile,eco repair,-3.4,-7.5,-50.7,,0,,,500f73b+,make tile-eco on 8 threads with the corrected script (database written before extraction): first pass repeated tile_eco_2 cell for cell and routed 4360 nets in eight iterations (15986 to 0) in 2 h 33 min; its own extraction then read setup -3.36 ps and hold -50.68 ps; the second pass (196 hold buffers on 147 endpoints and 14 slew buffers; 4484 nets to route) was stopped at the start of its detailed route for time (runs/tile_eco_3.rst)
+tile_final_eco_3,lpm_tile,final,,,,,,,,04d0407,do-finish and do-gds on the first pass's database (4 threads); views one corner a run and clock insertion: LEF and Liberty identical to tile_abstract_2 (288.8 ps insertion at WC); only the GDS differs
+signoff_tile_5,lpm_tile,signoff,-3.4,-7.5,-50.7,,0,4226.3,,04d0407,whole run with --record on the eco variant of tile_eco_3: routing drc and lvs now clean and fail only on the pending rows they leave empty (rows since removed); IR and power pass (50.1 mW); open slack (setup -3.4 ps; hold -50.7 ps at FF) clocks (162.1 ps at TT on 5 pins) electrical (8 slew pins at FF); runs/signoff.csv renewed
+scan_shift_top_3,lpm_top,scan flush,,,,,,,,500f73b,make scan-shift-top on the routed top's 6_final.v with the repaired tile's netlist in its four tiles: SCAN PASS 24 chains of 231 to 1424 flops; 26157 scan flops; 2904 steps; 43539 bits compared
+signoff_top_3,lpm_top,signoff,-85.9,-13370,-4.4,,,9200.4,,500f73b,first whole run on the routed top (both modes and every corner; 3 h 31 min on 4 jobs): SIGNOFF FAIL; failed gatesim (tile queue assertion before reset reaches the tiles) rtl (571 registers and 6 tile inputs) macros (tile cell from the view after the first tree) power and ir (workload runs reg_clk at 1.3 ns) drc (all failing markers inside the tiles, from the tile GDS without the router's patches) clocks (234.0 ps at TT on 40 pins) levels and record; open lvs slack electrical; 18 checks passed (runs/top_signoff_1.rst)
+macros_trial_1,lpm_top,signoff (macros),,,,,,,,04d0407,signoff --only macros on a trial copy of the routed top whose tiles take the routed tile's cell: fails while the earlier cell stays in the database and passes 11 of 11 once it and its library are removed (the method of flow/lpm_top/eco_tile_master.tcl)
+tile_synth_assert_trial,lpm_tile,synth,,,,,,,,04d0407+,scratch synthesis of the tile with the queue assertion started at the first reset: its cell list differs from the built tile's; the unchanged RTL in a second scratch folder reproduced the built tile's cell list; the RTL change was not committed (runs/top_signoff_1.rst)
+top_eco_1,lpm_top,eco repair,,,,,,,,04d0407,top repair stage run directly on 6 threads: band of 8 nets; 1 clock driver upsized; 116 slew buffers; setup repair on the worst 5% (627 endpoints) from -85.9 to -27.0 ps on the parasitics read at the start (1289 resized of which 1171 to SLVT); 437 hold buffers; 29025 nets to route; its detailed route reached 40% of its first iteration in 2 h 21 min (paused twice for memory beside the tile's runs) and was stopped for time
+top_gds_3,lpm_top,final,,,,,,,,04d0407,do-gds on the routed top with the tile GDS of tile_final_eco_3 merged

@@ -14,7 +14,7 @@ gds = "$top_results/6_final.gds"
 # that func signs off. Power and IR read the same workload with reg_clk at
 # the bench's default of 4 ns.
 [power]
-workload = "test=workload"
+workload = "+test=workload"
 
 [[mode]]
 name = "func"
