@@ -67,3 +67,7 @@ macros_trial_1,lpm_top,signoff (macros),,,,,,,,04d0407,signoff --only macros on 
 tile_synth_assert_trial,lpm_tile,synth,,,,,,,,04d0407+,scratch synthesis of the tile with the queue assertion started at the first reset: its cell list differs from the built tile's; the unchanged RTL in a second scratch folder reproduced the built tile's cell list; the RTL change was not committed (runs/top_signoff_1.rst)
 top_eco_1,lpm_top,eco repair,,,,,,,,04d0407,top repair stage run directly on 6 threads: band of 8 nets; 1 clock driver upsized; 116 slew buffers; setup repair on the worst 5% (627 endpoints) from -85.9 to -27.0 ps on the parasitics read at the start (1289 resized of which 1171 to SLVT); 437 hold buffers; 29025 nets to route; its detailed route reached 40% of its first iteration in 2 h 21 min (paused twice for memory beside the tile's runs) and was stopped for time
 top_gds_3,lpm_top,final,,,,,,,,04d0407,do-gds on the routed top with the tile GDS of tile_final_eco_3 merged
+signoff_top_4,lpm_top,signoff (slack power ir),-85.9,-13370,-4.4,,,,,04d0407,--only slack,power,ir --record: slack as in signoff_top_3 (setup hold and period recorded in runs/signoff.csv); power and IR stopped on power.workload = "test=workload", which is neither plusargs nor a run's name
+signoff_top_5,lpm_top,signoff (drc lvs macros),,,,,,,,04d0407,on top_gds_3 (the routed top with the tile of tile_eco_3 merged): lvs the same one short and macros the same tile cell; drc stopped at 71 of 392 windows so that power IR and a CI trial could end before landing
+ci_trial_7,both,ci,,,,,,,,69d7950,make ci on a clean clone with an empty HOME beside the top's power run and DRC: 8 passed 0 failed in 1684 s
+signoff_top_6,lpm_top,signoff (power ir),,,,,,,,69d7950,--only power,ir --record with power.workload = "+test=workload" (reg_clk at 4 ns): power passes at 236.4 mW with each tile at its own 50.1 mW (recorded); IR drop fails at VDD 8.61% (60.3 mV at u_tile_2) and VSS 7.11% (49.7 mV at u_tile_3) against 2%, static with ideal supplies on the 14 M9 straps of each rail

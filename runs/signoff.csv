@@ -15,4 +15,5 @@ lpm_tile,timed_endpoints,18548
 lpm_tile,wire_length_um,418357
 lpm_top,hold_slack_ns,-0.004373
 lpm_top,period_ns,1
+lpm_top,power_mw,236.43
 lpm_top,setup_slack_ns,-0.085885

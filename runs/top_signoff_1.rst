@@ -91,7 +91,21 @@ The bench's workload run drives reg_clk at 1.3 ns. signoff/lpm_top.toml now
 names the workload with the bench's default reg_clk of 4 ns for power
 (``[power] workload = "+test=workload"``). A first try without the plus sign
 (signoff_top_4) stopped on ``power.workload is plusargs, or one of the
-bench's runs``.
+bench's runs``. With it (signoff_top_6, ``--only power,ir --record``), power
+passes at 236.4 mW, each tile counting with the 50.1 mW of its own run, and
+IR drop fails:
+
+.. code-block:: text
+
+   fail drop/VDD: 8.6133 % (at most 2), 60.3 mV at u_tile_2 (345.261, 212.685)
+   fail drop/VSS: 7.1067 % (at most 2), 49.7 mV at u_tile_3 (584.541, 65.115)
+   note: static, with ideal supplies: VDD over its 14 pin shapes on M9; VSS over its 14 pin shapes on M9
+
+Each rail's M9 straps are its pins, every 50 um over the whole die, so the
+drop is not in reaching the straps. The worst points are tile instances,
+whose current comes down through the sparse M7 straps (a pair every 21.6 um,
+``flow/lpm_top/pdn.tcl``) to the tiles' M6 pins. That path has not been read
+further.
 
 Gate-level simulation
 ---------------------
@@ -147,4 +161,7 @@ M4.S.2 markers fall, in u_tile_1's own coordinates, at (194.353, 62.796) um,
 the place of the five M4 markers on net ``_00921_`` in that run. The top's GDS
 had the tile of tile_eco_2 merged. The tile built again with its patches
 (tile_eco_3) passes its own DRC (signoff_tile_5), and the top's GDS has been
-merged again with it (top_gds_3).
+merged again with it (top_gds_3). LVS and the macro check on that GDS gave
+the same short and the same tile cell as above (signoff_top_5); its DRC was
+stopped after 71 of 392 windows so that other runs could end before
+landing.

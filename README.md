@@ -33,7 +33,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | tile clock insertion and skew | (own figure) | second build, routed and repaired: 288.8 ps insertion at WC to the mean of 3,990 registers, extracted (tile_abstract_2); 302.4 ps estimated after the tree (tile_cts_5); clock port skew met; clock slew 162.1 ps at TT on 5 pins against 60 ps (signoff_tile_4). First build, routed: 427.3 ps insertion, 176.3 ps skew at WC | `make tile-abstract` (tile_abstract_2), signoff_tile_4, tile_cts_5, targets_1 |
 | top tile-clock lead | tile pins early by the tile's insertion delay | 296.6 to 314.0 ps early at WC against 302.4 ps; top register mean 588.4 ps at WC (741.2 ps in the first build) | top_cts_5, runs/top_cts_plan.rst |
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 59.6 ps and response registers within 74.5 ps of their common mean at WC (miss) | `make targets` on the top's tree (targets_2) |
-| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile: VDD 0.38%, VSS 0.42%, 50.1 mW on the workload (first build: VDD 1.39%); top not routed | signoff_tile_4, signoff_tile_2 |
+| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile: VDD 0.38%, VSS 0.42%, 50.1 mW on the workload (first build: VDD 1.39%). Top: VDD 8.61% at u_tile_2, VSS 7.11% at u_tile_3 (miss), 236.4 mW on the workload with reg_clk at 4 ns | signoff_tile_5, signoff_tile_2, signoff_top_6 |
 | ECO for the kit's late release | no banned cell, 90% of cells in place | not started | |
 | sign-off | SIGNOFF PASS at every level | tile, second build after the first repair pass: SIGNOFF FAIL only on four pending rows that nothing failed under any more (routing, DRC and LVS now clean), since removed; open slack, clocks and electrical. Top, routed, first whole run: SIGNOFF FAIL; failed gatesim, rtl, macros, power, ir, drc, clocks, levels and record; open lvs, slack and electrical; 18 checks pass. Every miss is in signoff/pending | signoff_tile_5, signoff_top_3; runs/tile_eco_3.rst, runs/top_signoff_1.rst |
 
@@ -44,10 +44,10 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 Closed:
 
 - the specification, interface, design review (R1 to R16), outline and integration notes in doc/, and the reference models (`make model`);
-- the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs) with the tile-port rules in doc/integration.rst; coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile, and the mutant check catches 27 of 30 and 17 of 20 at the top, 30 of 30 and 20 of 20 in the tile (CI trials at f3eaec4 and d54dd58, ci_trial_4 and ci_trial_5; mutants pass again in signoff_top_3);
+- the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs) with the tile-port rules in doc/integration.rst; coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile, and the mutant check catches 27 of 30 and 17 of 20 at the top, 30 of 30 and 20 of 20 in the tile (CI trials at f3eaec4 and d54dd58, ci_trial_4 and ci_trial_5; mutants pass again in signoff_top_3), and the last CI trial, on a clean clone at 69d7950, passes 8 of 8 (ci_trial_7);
 - the tile of the first build through routing with no violation, fill and GDS, its abstract and timing views one corner a run, and a whole `signoff run` on it (signoff_tile_1);
 - the tile's second build through its tree, global routing with no overflow (tile_grt_6), detailed routing with no violation (tile_drt_6), fill and GDS, then the first pass of its repair stage on the routed database with the router's patches kept (tile_eco_3), its views one corner a run (288.8 ps clock insertion at WC) and a whole `signoff run` (signoff_tile_5): routing, DRC and LVS are clean, IR drop is 0.38% (VDD) and 0.42% (VSS), power is 50.1 mW, and placement, grid, equivalence, RTL, crossings, coverage, bench, gate-level simulation and mutants pass; runs/signoff.csv holds its figures;
-- the top's second build through placement (top_place_5), its planned tree (top_cts_5), a global route with no overflow (top_grt_3), detailed routing with no violation (top_drt_4), fill and GDS with the repaired tile merged (top_final_2, top_gds_3), its global-route congestion map (top_grt_map_1, design review R5), and its first whole `signoff run` in both modes at every corner (signoff_top_3), whose every miss is in signoff/pending;
+- the top's second build through placement (top_place_5), its planned tree (top_cts_5), a global route with no overflow (top_grt_3), detailed routing with no violation (top_drt_4), fill and GDS with the repaired tile merged (top_final_2, top_gds_3), its global-route congestion map (top_grt_map_1, design review R5), and its first whole `signoff run` in both modes at every corner (signoff_top_3), whose every miss is in signoff/pending; runs/signoff.csv holds its slack and power figures (signoff_top_4, signoff_top_6);
 - the own checks: four-state reset simulation (Icarus, FOUR-STATE PASS), the scan flush (SCAN PASS on the tile's four chains of its final netlist, and on all 24 chains of the routed top with the repaired tile's netlist in its four tiles, scan_shift_top_3), channel track loads, floorplan and placement checks, the targets check (`make targets`) and the flat timing script (`make flat-timing`), each seen to fail on a bad input in tests/cases/.
 
 Open, each with its figure in signoff/pending or above:
@@ -57,7 +57,7 @@ Open, each with its figure in signoff/pending or above:
 - The top was routed on the tile's view after its first tree. Eight top nets lie in the band that the routed tile's obstruction adds under its north edge, and four of them short through u_tile_1 in sign-off's trace; sign-off's macro check also finds the tile cell's obstructions older than the routed tile's LEF. The top's repair stage routes those nets again and gives the tiles the routed tile's cell. Its first attempt repaired setup to -27.0 ps on the parasitics read at the start, but its detailed route over 29,025 nets was stopped for time (top_eco_1, runs/top_eco_1.rst).
 - Gate-level simulation at the top fails from every random start: the tile's queue assertion reads the power-up count before the top's reset synchronizer reaches the tiles. The RTL fix (the check starts at the first reset) changes the tile's synthesized netlist in a scratch synthesis, so it waits for the next build of both levels (runs/top_signoff_1.rst).
 - Sign-off's comparison of the top's final netlist with its RTL fails on 571 registers (one differs, 570 unmatched) and 6 tile inputs, while its equivalence with the synthesized netlist passes; this has not been diagnosed.
-- The top's DRC failed on markers that all lie inside the tiles, from the tile GDS without the router's patches; the top's GDS has since been merged with the tile of tile_eco_3. The top's power and IR had no figure in signoff_top_3, because the bench's workload run drives reg_clk at 1.3 ns; signoff/lpm_top.toml now names the workload at 4 ns.
+- The top's DRC failed on markers that all lie inside the tiles, from the tile GDS without the router's patches; the top's GDS has since been merged with the tile of tile_eco_3 (top_gds_3), and its DRC run on that GDS was stopped for time (signoff_top_5). The top's power and IR had no figure in signoff_top_3, because the bench's workload run drives reg_clk at 1.3 ns; with the workload named at 4 ns in signoff/lpm_top.toml, power is 236.4 mW and IR drop misses at 8.61% (VDD) and 7.11% (VSS) against 2%, worst at the tiles, whose supply comes down from the M9 straps through sparse M7 straps (signoff_top_6).
 - The top's tree was balanced to the tile's 302.4 ps estimated insertion, against 288.8 ps on the routed tile (top_cts_5, tile_abstract_2). Flat timing of both routed levels fails (flat_timing_2, runs/flat_timing_1.rst).
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
 - The top's draw leaves three mutants on tile instances and three that change only an order the specification leaves free (doc/design_review.rst).
