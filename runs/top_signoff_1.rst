@@ -102,10 +102,12 @@ IR drop fails:
    note: static, with ideal supplies: VDD over its 14 pin shapes on M9; VSS over its 14 pin shapes on M9
 
 Each rail's M9 straps are its pins, every 50 um over the whole die, so the
-drop is not in reaching the straps. The worst points are tile instances,
-whose current comes down through the sparse M7 straps (a pair every 21.6 um,
-``flow/lpm_top/pdn.tcl``) to the tiles' M6 pins. That path has not been read
-further.
+drop is not in reaching the straps. In ``ir/VDD.voltage.csv`` the four lowest
+voltages are the tile instances' own supply nodes (0.6397, 0.6412, 0.6508
+and 0.6525 V), and the lowest of the top's own cells, a filler in the west
+channel at (110.5, 142.6) um, reads 0.6656 V. The tiles' current comes down
+through the sparse M7 straps (a pair every 21.6 um, ``flow/lpm_top/pdn.tcl``)
+to their M6 pins. That path has not been read further.
 
 Gate-level simulation
 ---------------------
