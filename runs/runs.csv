@@ -71,3 +71,4 @@ signoff_top_4,lpm_top,signoff (slack power ir),-85.9,-13370,-4.4,,,,,04d0407,--o
 signoff_top_5,lpm_top,signoff (drc lvs macros),,,,,,,,04d0407,on top_gds_3 (the routed top with the tile of tile_eco_3 merged): lvs the same one short and macros the same tile cell; drc stopped at 71 of 392 windows so that power IR and a CI trial could end before landing
 ci_trial_7,both,ci,,,,,,,,69d7950,make ci on a clean clone with an empty HOME beside the top's power run and DRC: 8 passed 0 failed in 1684 s
 signoff_top_6,lpm_top,signoff (power ir),,,,,,,,69d7950,--only power,ir --record with power.workload = "+test=workload" (reg_clk at 4 ns): power passes at 236.4 mW with each tile at its own 50.1 mW (recorded); IR drop fails at VDD 8.61% (60.3 mV at u_tile_2) and VSS 7.11% (49.7 mV at u_tile_3) against 2%, static with ideal supplies on the 14 M9 straps of each rail
+signoff_top_7,lpm_top,signoff (drc),,,,,,,,e40d3bf,--only drc -j 14 on top_gds_3 with the machine otherwise idle: stopped after 180 of 392 windows in 43 min so that the records could land; no verdict

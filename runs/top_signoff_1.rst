@@ -166,4 +166,6 @@ had the tile of tile_eco_2 merged. The tile built again with its patches
 merged again with it (top_gds_3). LVS and the macro check on that GDS gave
 the same short and the same tile cell as above (signoff_top_5); its DRC was
 stopped after 71 of 392 windows so that other runs could end before
-landing.
+landing. A second DRC run on that GDS, on 14 jobs (signoff_top_7), was
+stopped after 180 windows in 43 min, again for landing; no verdict came of
+either.

@@ -57,7 +57,7 @@ Open, each with its figure in signoff/pending or above:
 - The top was routed on the tile's view after its first tree. Eight top nets lie in the band that the routed tile's obstruction adds under its north edge, and four of them short through u_tile_1 in sign-off's trace; sign-off's macro check also finds the tile cell's obstructions older than the routed tile's LEF. The top's repair stage routes those nets again and gives the tiles the routed tile's cell. Its first attempt repaired setup to -27.0 ps on the parasitics read at the start, but its detailed route over 29,025 nets was stopped for time (top_eco_1, runs/top_eco_1.rst).
 - Gate-level simulation at the top fails from every random start: the tile's queue assertion reads the power-up count before the top's reset synchronizer reaches the tiles. The RTL fix (the check starts at the first reset) changes the tile's synthesized netlist in a scratch synthesis, so it waits for the next build of both levels (runs/top_signoff_1.rst).
 - Sign-off's comparison of the top's final netlist with its RTL fails on 571 registers (one differs, 570 unmatched) and 6 tile inputs, while its equivalence with the synthesized netlist passes; this has not been diagnosed.
-- The top's DRC failed on markers that all lie inside the tiles, from the tile GDS without the router's patches; the top's GDS has since been merged with the tile of tile_eco_3 (top_gds_3), and its DRC run on that GDS was stopped for time (signoff_top_5). The top's power and IR had no figure in signoff_top_3, because the bench's workload run drives reg_clk at 1.3 ns; with the workload named at 4 ns in signoff/lpm_top.toml, power is 236.4 mW and IR drop misses at 8.61% (VDD) and 7.11% (VSS) against 2%, worst at the tiles, whose supply comes down from the M9 straps through sparse M7 straps (signoff_top_6).
+- The top's DRC failed on markers that all lie inside the tiles, from the tile GDS without the router's patches; the top's GDS has since been merged with the tile of tile_eco_3 (top_gds_3), and its DRC runs on that GDS were stopped for time (signoff_top_5, signoff_top_7). The top's power and IR had no figure in signoff_top_3, because the bench's workload run drives reg_clk at 1.3 ns; with the workload named at 4 ns in signoff/lpm_top.toml, power is 236.4 mW and IR drop misses at 8.61% (VDD) and 7.11% (VSS) against 2%, worst at the tiles, whose supply comes down from the M9 straps through sparse M7 straps (signoff_top_6).
 - The top's tree was balanced to the tile's 302.4 ps estimated insertion, against 288.8 ps on the routed tile (top_cts_5, tile_abstract_2). Flat timing of both routed levels fails (flat_timing_2, runs/flat_timing_1.rst).
 - The locked size limits are twice the planned cell counts (signoff/pending, `locked_cells`).
 - The top's draw leaves three mutants on tile instances and three that change only an order the specification leaves free (doc/design_review.rst).
