@@ -56,12 +56,12 @@ $(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT
 # fills, reports and writes to GDS. The tile is signed off, and the top
 # reads its views, from the eco variant.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/lpm_tile/eco
-TILE_ORFS_ECO    = $(TILE_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TILE_DONT_USE)"
+TILE_ORFS_ECO    = $(TILE_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TILE_DONT_USE)" ECO_EDIT_TCL=$(CURDIR)/flow/lpm_tile/eco_edits.tcl
 
 .PHONY: tile-eco
 tile-eco: tile-final
 	@mkdir -p $(TILE_STAMPS)
-	@hash=$$( { cat $(TILE_STAMPS)/final; echo '$(TILE_SETTINGS)'; cat flow/lpm_tile/eco_repair.tcl flow/common/eco_repair.tcl flow/lpm_tile/global_route.tcl flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(TILE_STAMPS)/final; echo '$(TILE_SETTINGS)'; cat flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_edits.tcl flow/common/eco_repair.tcl flow/lpm_tile/global_route.tcl flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(TILE_STAMPS)/eco ] && [ -f $(TILE_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(TILE_STAMPS)/eco)" = "$$hash" ]; then \
 		echo "tile-eco: inputs unchanged"; \
 	else \

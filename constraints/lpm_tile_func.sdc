@@ -16,15 +16,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Scan enable
-# Sign-off holds scan_en low in this mode and times it in shift, at 100 MHz.
-# The flow leaves it free, so that repair buffers its tree and sees the shift
-# paths' hold, and it repairs the hold of scan_en's own paths, which shift
-# also checks (-38.1 ps at SS in signoff_tile_6). Their setup is left to
-# shift.
+# Sign-off holds scan_en low in this mode, and times shift in its own. The
+# flow leaves it free, so that repair buffers its tree and also sees the
+# shift paths' hold, but does not time scan_en itself, as no sign-off mode
+# does.
 if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::env(TILE_ABSTRACT)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
 }
 
 # Port drive and load

@@ -60,10 +60,19 @@ global_route -start_incremental
 if {[info exists ::env(DONT_USE_CELLS)]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+# A level's own constraints and edits inside the incremental route
+# (ECO_EDIT_TCL). It sees clock_resize, which is 1 in the first pass
+# only, and may name nets to route again in eco_extra_nets.
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+    source $::env(ECO_EDIT_TCL)
+}
 # Clock slew
 # Sign-off holds clock pins to 60 ps at TT, and the tree builder left a few
 # leaves above it (106.7 ps in runs/signoff_tile_1.rst). A clock driver whose
-# loads see more than 80 ps at WC takes the next larger size.
+# loads see more than 66 ps at WC takes the next larger size. Slew at SS is
+# about 1.16 times that at TT on the tile's leaves (79 ps for 68 ps in
+# signoff_tile_6), so 66 ps at WC stands for 57 ps at TT. The 80 ps used
+# before let 21 register pins through at 60 to 68 ps at TT (signoff_tile_6).
 set larger {
     BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
     BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
@@ -82,7 +91,10 @@ foreach net [$block getNets] {
     }
     set worst 0.0
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+        # Sign-off's clock-slew limit is read at register pins; a macro's
+        # clock pin is held only to the electrical limit (signoff_tile_6
+        # counts 3,990 of 3,998 clock pins, the eight SRAMs left out).
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
             continue
         }
         set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -90,7 +102,7 @@ foreach net [$block getNets] {
     }
     set inst [$driver getInst]
     set cell [[$inst getMaster] getName]
-    if {$worst > 80.0 && [dict exists $larger $cell]} {
+    if {$worst > 66.0 && [dict exists $larger $cell]} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $larger $cell]]
         incr clock_resized
         puts [format "eco: %s %s to %s, clock slew %.1f ps at WC" [$inst getName] $cell [dict get $larger $cell] $worst]
