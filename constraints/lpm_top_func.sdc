@@ -20,13 +20,14 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 # Sign-off holds scan_en low in this mode and times it in shift, at the
 # tester's 100 MHz. The flow leaves it free, so that placement and repair see
 # the shift paths and fix their hold, and it repairs the hold of scan_en's
-# own paths, which shift also checks. Their setup is left to shift. After
-# the tree, its paths into the reg_clk registers count as a crossing from
-# clk, and no repair can meet their hold.
+# own paths, which shift also checks. The setup of its paths into clk
+# registers is left to shift. Its paths into the reg_clk registers count as
+# a crossing from clk, whose 1 ns bound holds in shift as here, so the flow
+# repairs their setup and leaves out their hold.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk]
     set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 

@@ -12,4 +12,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 960 "scan: [llength $synchronizer_flops] synchronizer flops kept plain"
 scan_swap_flops scan_en $synchronizer_flops
 scan_enable_clock_gates scan_en
-source flow/common/scan_enable_tree.tcl
+source flow/lpm_top/scan_enable_host.tcl
