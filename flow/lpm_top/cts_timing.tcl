@@ -22,6 +22,7 @@ puts "cts_timing: tile insertion delay $tile_insertion ps at $slow_corner"
 # the port budgets count it.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
+source flow/lpm_top/layer_rc.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]

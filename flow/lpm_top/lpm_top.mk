@@ -118,7 +118,7 @@ TOP_TILE_LIBS = $(addprefix $(TILE_VIEWS)/,lpm_tile_slow.lib lpm_tile_fast.lib l
 TOP_FLOORPLAN_FILES = $(TOP_CONFIG) constraints/lpm_top_func.sdc flow/common/scan.tcl flow/common/scan_enable_tree.tcl \
 	$(addprefix flow/lpm_top/,geometry.tcl outline.tcl pins.tcl scan_swap.tcl scan_enable_host.tcl macros.tcl pdn.tcl)
 TOP_PLACE_FILES = $(TOP_CONFIG) flow/common/scan.tcl flow/common/flop_vt.tcl flow/lpm_top/scan_stitch.tcl flow/lpm_top/place_report.tcl flow/lpm_top/layer_rc.tcl
-TOP_CTS_FILES = $(TOP_CONFIG) flow/lpm_top/cts_plan.tcl flow/lpm_top/cts_timing.tcl $(TILE_VIEWS)/clock_insertion.txt
+TOP_CTS_FILES = $(TOP_CONFIG) flow/lpm_top/cts_plan.tcl flow/lpm_top/cts_timing.tcl flow/lpm_top/layer_rc.tcl $(TILE_VIEWS)/clock_insertion.txt
 TOP_ROUTE_FILES = $(TOP_CONFIG) flow/lpm_top/global_route.tcl flow/lpm_top/layer_rc.tcl
 
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) ORFS targets and settings, $(5) result
@@ -138,11 +138,12 @@ top-floorplan: top-tile-view
 $(eval $(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_FILES) $(TOP_TILE_LEF),do-1_synth do-floorplan,2_floorplan.odb))
 TOP_TILE_IDEAL_LIBS = $(addprefix $(TILE_VIEWS_IDEAL)/,lpm_tile_slow.lib lpm_tile_fast.lib lpm_tile_typ.lib)
 $(eval $(call top_stage,place,floorplan,$(TOP_PLACE_FILES) $(TOP_TILE_IDEAL_LIBS),do-place TILE_VIEWS=$(TILE_VIEWS_IDEAL),3_place.odb))
-$(eval $(call top_stage,cts,place,$(TOP_CTS_FILES) $(TOP_TILE_LIBS),do-cts,4_cts.odb))
-# Timing repair at global route works on the worst 5% of the failing
-# endpoints and the worst slack. Over all of them (the flow's 100%), the
-# repair had taken 809 endpoints from -136.3 ps to -47.5 ps in 300 rounds
-# and about 50 minutes without ending (runs/top_route_1.rst).
+# Timing repair after the tree and at global route works on the worst 5%
+# of the failing endpoints and the worst slack. Over all of them (the
+# flow's 100%), the repair at global route had taken 809 endpoints from
+# -136.3 ps to -47.5 ps in 300 rounds and about 50 minutes without ending
+# (runs/top_route_1.rst), and the tree stage's took 1 h 32 min.
+$(eval $(call top_stage,cts,place,$(TOP_CTS_FILES) $(TOP_TILE_LIBS),do-cts TNS_END_PERCENT=5,4_cts.odb))
 $(eval $(call top_stage,route,cts,$(TOP_ROUTE_FILES) $(TOP_TILE_LIBS),do-route TNS_END_PERCENT=5,5_route.odb))
 $(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/final.mk $(TILE_VIEWS)/lpm_tile.gds,DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds,6_final.gds))
 
