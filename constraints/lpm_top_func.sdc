@@ -35,6 +35,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The tiles' timing views carry no slew limit on their pins, so repair left
+# long nets into the tiles unbuffered (1444 ps at u_tile_2/scan_in[1] after
+# placement). The kit's own 320 ps limit is set on the whole design.
+set_max_transition 320 [current_design]
+
 # Key and result ports
 set core_edge [at_mean_arrival clk]
 set key_inputs [get_ports {key_valid key_tag* key_vrf* key_addr* res_ready}]

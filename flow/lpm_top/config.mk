@@ -67,7 +67,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/lpm_top/global_route.tcl
 # after it.
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = flow/lpm_top/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/lpm_top/place_seed.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lpm_top/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/lpm_top/place_report.tcl
 
 # Clock tree

@@ -625,7 +625,12 @@ foreach net [$block getNets] {
 puts "cts_timing: $held_nets clock nets and their buffers set dont_touch"
 
 # Timing repair
+# As at placement, the flops go back to LVT after the first pass, and a
+# second pass without Vt swaps repairs what that costs.
+source flow/common/flop_vt.tcl
 repair_timing_helper
+restore_flop_vt
+repair_timing_helper -skip_vt_swap -skip_crit_vt_swap
 detailed_placement
 check_placement -verbose
 global_connect

@@ -6,6 +6,11 @@ source flow/lpm_top/layer_rc.tcl
 estimate_parasitics -placement
 repair_timing -setup -verbose
 restore_flop_vt
+
+# Putting the flops back to LVT cost 2.2 ns of TNS after the first pass on
+# the seeded placement, and a second pass without Vt swaps, which swap flops
+# to SLVT despite the dont-use list, recovers it.
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -verbose
 detailed_placement
 check_placement
 

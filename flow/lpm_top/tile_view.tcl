@@ -34,4 +34,8 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name lpm_tile_$corner $view_dir/lpm_tile_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/lpm_tile.lef
+    # Obstructed as the routed tile's abstract is, so that the top's
+    # floorplan reads the same tile cell from either view
+    source flow/lpm_tile/abstract_obstruction.tcl
+    tile_full_obstruction $view_dir/lpm_tile.lef {M1 M2 M3 M4 M5 M6}
 }

@@ -1,0 +1,11 @@
+# Seeded registers released for legalization
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+puts "global_place_post: $released seeded registers released"
+
+source flow/lpm_top/scan_stitch.tcl
