@@ -445,6 +445,15 @@ The top's own content is about 2,700 um2 of cells (18,000 planned, at
 cell. This leaves room for the lane buffers and for cells to grow in place
 during the ECO.
 
+The search's longest paths run between the arbiter, the lane registers and
+the response registers. These 786 flip-flops are held in a block in the
+middle of the top cell during global placement, at x 295 to 340 um and y
+100 to 140 um, just below the north tile, and their logic gathers round
+them. The lanes of the west tiles take the block's west side and those of
+the north and east tiles its east side. Left free, the registers followed
+their nets out to the tiles and the worst paths crossed the top cell up to
+three times (runs/top_place_seed.rst).
+
 Tile placement and pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -105,3 +105,6 @@ tile_final_6,lpm_tile,final,,,,,0,4128.8,,7ac1498,fill and GDS of tile_drt_7 (ba
 signoff_tile_6,lpm_tile,signoff (whole),17.4,,-38.1,,0,4128.8,22524,7ac1498,-D tile_final=base (third build before its repair stage) --record -j 8 in 31 min: 25 checks pass (routing DRC LVS equiv rtl crossings bench gatesim coverage mutants power ir grid placement macros sdc constrained goals); setup +17.4 ps; hold -0.9 ps at FF on 1 endpoint in func and -38.1 ps at SS on 11 in shift from scan_en; clock slew 97.3 ps at TT on 24 pins; IR VDD 0.65% and VSS 0.55%; power 49.95 mW; failed only on those and on two pending rows nothing fails under (removed)
 ci_trial_9,both,ci,,,,,,,,7ac1498,make ci on a clean clone with an empty HOME beside the tile's sign-off: 8 passed 0 failed in 1409 s
 ci_trial_10,both,ci,,,,,,,,8d9c190,make ci on a clean clone with an empty HOME after the tile's flow constraint change for scan_en: 8 passed 0 failed in 1233 s
+top_seed_1,lpm_top,place (trial),-58.4,-2301.0,-0.1,,,,51580,6ccf529+,scratch placement (6 threads) with 786 search registers held at x 295-340 y 100-140 um during global placement; setup before repair -166.3 ps on 469 endpoints; after repair -55.8 ps at u_tile_2/scan_in[1] (1444 ps slew on an unbuffered net; the tile views carry no slew limit); 43 SLVT flops swapped back to LVT after repair took TNS from -83.6 to -2301 ps (runs/top_place_seed.rst)
+top_seed_2,lpm_top,place (trial),-5.3,-54.8,-0.1,,,,52741,958750e,as top_seed_1 with set_max_transition 320 on the design (repair_design buffered 1013 nets) and a second repair pass without Vt swaps after the flops go back to LVT; first pass met (+0.1 ps) and the second +0.05 ps before legalization; 0.6% SLVT; scan_en to the reg_clk registers +65.3 ps; HPWL 640701 um
+top_noseed_2,lpm_top,place (trial),-22.7,-369.5,0.0,,,,52789,958750e,top_seed_2 without the seed (PRE_GLOBAL_PLACE_TCL empty, 4 threads): setup before repair -334.7 ps on 929 endpoints; 89 flops swapped back; 1.4% SLVT; HPWL 640493 um
