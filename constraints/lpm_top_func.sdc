@@ -20,14 +20,16 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 # Sign-off holds scan_en low in this mode and times it in shift, at the
 # tester's 100 MHz. The flow leaves it free, so that placement and repair see
 # the shift paths and fix their hold, and it repairs the hold of scan_en's
-# own paths, which shift also checks. The setup of its paths into clk
-# registers is left to shift. Its paths into the reg_clk registers count as
-# a crossing from clk, whose 1 ns bound holds in shift as here, so the flow
-# repairs their setup and leaves out their hold.
+# own paths, which shift also checks. The setup of its paths is left to
+# shift. Into the reg_clk registers they are a crossing from clk, whose 1 ns
+# bound counts from clk's edge at the source while scan_en's delay counts
+# from the registers' mean arrival, about 600 ps later once the tree is
+# built. Repair cannot meet that and stopped on a clock gate's enable, so
+# that tree is built short by flow/lpm_top/scan_enable_host.tcl instead.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk]
+    set_false_path -setup -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 

@@ -108,3 +108,6 @@ ci_trial_10,both,ci,,,,,,,,8d9c190,make ci on a clean clone with an empty HOME a
 top_seed_1,lpm_top,place (trial),-58.4,-2301.0,-0.1,,,,51580,6ccf529+,scratch placement (6 threads) with 786 search registers held at x 295-340 y 100-140 um during global placement; setup before repair -166.3 ps on 469 endpoints; after repair -55.8 ps at u_tile_2/scan_in[1] (1444 ps slew on an unbuffered net; the tile views carry no slew limit); 43 SLVT flops swapped back to LVT after repair took TNS from -83.6 to -2301 ps (runs/top_place_seed.rst)
 top_seed_2,lpm_top,place (trial),-5.3,-54.8,-0.1,,,,52741,958750e,as top_seed_1 with set_max_transition 320 on the design (repair_design buffered 1013 nets) and a second repair pass without Vt swaps after the flops go back to LVT; first pass met (+0.1 ps) and the second +0.05 ps before legalization; 0.6% SLVT; scan_en to the reg_clk registers +65.3 ps; HPWL 640701 um
 top_noseed_2,lpm_top,place (trial),-22.7,-369.5,0.0,,,,52789,958750e,top_seed_2 without the seed (PRE_GLOBAL_PLACE_TCL empty, 4 threads): setup before repair -334.7 ps on 929 endpoints; 89 flops swapped back; 1.4% SLVT; HPWL 640493 um
+top_place_6,lpm_top,place,-5.3,-54.8,-0.1,,,,52741,e2f7b29,build/lpm_top on the run-time views of the fourth tile build (6 threads); identical to top_seed_2; superseded by top_place_7 after the func constraints' scan_en change
+top_cts_trial_3,lpm_top,cts trial (stopped),-609.2,-119647,,,,,,e2f7b29,tree stage on a copy of top_seed_2 with the run-time view of the tile after its tree (insertion 367.7 ps at WC; 4 threads): register mean 634.0 ps at WC; repair started at -609.2 ps on scan_en to u_regs_host.address_q[6]/SE (618 endpoints) and stopped after 312 rounds with ODB-0370 on the SE pin of the dont_touch clock gate u_regs_host.g_stage[3].u_gate.u_icg; the crossing bound from clk to reg_clk counts from clk's source edge while scan_en's budget counts from the clk registers' mean arrival
+top_early_3,lpm_top,signoff (early trial),,,,,,,,e2f7b29+,--early on top_seed_2's placed database with a trial shift SDC that took scan_en into the reg_clk chain against reg_clk and cut its crossings: constrained fails (clk to reg_clk: no bound on 235 paths; reg_clk to clk: 10003); the trial SDC was not kept
