@@ -49,26 +49,45 @@ $(eval $(call tile_stage,route,cts,$(TILE_CONFIG) flow/lpm_tile/global_route.tcl
 $(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT_USE_CELLS=$(TILE_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds,6_final.gds))
 
 # Repair of the routed tile on its extracted parasitics (eco variant), by the
-# script that both levels share (flow/common/eco_repair.tcl), in two passes:
-# the second repairs what the first one's routing left, on a new extraction.
-# It reads the base variant's routed database and
-# parasitics and writes the eco variant's 5_route.odb, which the flow then
-# fills, reports and writes to GDS. The tile is signed off, and the top
-# reads its views, from the eco variant.
+# script that both levels share (flow/common/eco_repair.tcl). The first pass
+# reads the base variant's routed database and parasitics and writes the eco
+# variant's 5_route.odb. A second pass repairs what the first one's routing
+# left, on a new extraction, and runs only when the first pass's own
+# extraction still shows a setup or hold miss or a slew or capacitance
+# violator, since each pass's detailed route takes about an hour. The flow
+# then fills, reports and writes the eco variant to GDS. The tile is signed
+# off, and the top reads its views, from the eco variant.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/lpm_tile/eco
+TILE_ECO_LOGS    = $(TILE_WORK)/logs/asap7/lpm_tile/eco
 TILE_ORFS_ECO    = $(TILE_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TILE_DONT_USE)" ECO_EDIT_TCL=$(CURDIR)/flow/lpm_tile/eco_edits.tcl
+TILE_ECO_INPUTS  = flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_edits.tcl flow/common/eco_repair.tcl flow/lpm_tile/global_route.tcl \
+	flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc
 
-.PHONY: tile-eco
-tile-eco: tile-final
+.PHONY: tile-eco-first tile-eco
+tile-eco-first: tile-final
 	@mkdir -p $(TILE_STAMPS)
-	@hash=$$( { cat $(TILE_STAMPS)/final; echo '$(TILE_SETTINGS)'; cat flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_edits.tcl flow/common/eco_repair.tcl flow/lpm_tile/global_route.tcl flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(TILE_STAMPS)/final; echo '$(TILE_SETTINGS)'; cat $(TILE_ECO_INPUTS); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TILE_STAMPS)/eco_first ] && [ -f $(TILE_ECO_RESULTS)/5_route.odb ] && [ -f $(TILE_ECO_LOGS)/6_eco.log ] \
+		&& [ "$$(cat $(TILE_STAMPS)/eco_first)" = "$$hash" ]; then \
+		echo "tile-eco-first: inputs unchanged"; \
+	else \
+		rm -f $(TILE_STAMPS)/eco_first $(TILE_STAMPS)/eco $(TILE_ECO_RESULTS)/5_route.odb && mkdir -p $(TILE_ECO_RESULTS) && \
+		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco TILE_ECO_SOURCE=../$(TILE_VARIANT) && \
+		echo $$hash > $(TILE_STAMPS)/eco_first; \
+	fi
+
+tile-eco: tile-eco-first
+	@hash=$$( { cat $(TILE_STAMPS)/eco_first; echo '$(TILE_SETTINGS)'; cat $(TILE_ECO_INPUTS) flow/lpm_tile/eco_left.awk; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(TILE_STAMPS)/eco ] && [ -f $(TILE_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(TILE_STAMPS)/eco)" = "$$hash" ]; then \
 		echo "tile-eco: inputs unchanged"; \
 	else \
-		rm -f $(TILE_STAMPS)/eco $(TILE_ECO_RESULTS)/5_route.odb && mkdir -p $(TILE_ECO_RESULTS) && \
-		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco TILE_ECO_SOURCE=../$(TILE_VARIANT) && \
-		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_2 TILE_ECO_SOURCE=. \
-			ECO_SPEF=5_route_eco.spef ECO_CLOCK_RESIZE=0 && \
+		rm -f $(TILE_STAMPS)/eco && \
+		left=$$(awk -f flow/lpm_tile/eco_left.awk $(TILE_ECO_LOGS)/6_eco.log) || exit 1; \
+		echo "tile-eco: first pass leaves $$left"; \
+		if [ "$$left" != "no miss" ]; then \
+			$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_2 TILE_ECO_SOURCE=. \
+				ECO_SPEF=5_route_eco.spef ECO_CLOCK_RESIZE=0 || exit 1; \
+		fi && \
 		$(TILE_ORFS_ECO) DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds && \
 		echo $$hash > $(TILE_STAMPS)/eco; \
 	fi

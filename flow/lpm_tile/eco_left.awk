@@ -1,0 +1,39 @@
+# Misses left by a repair pass, from its log's report after its own extraction
+# Prints "no miss" or what is left, and fails when the report is missing.
+
+/^eco: after repair, extracted/ {
+    report = 1
+    next
+}
+
+report && /^worst slack max / {
+    setup = $4
+    found++
+}
+
+report && /^worst slack min / {
+    hold = $4
+    found++
+}
+
+report && /^max (slew|capacitance)$/ {
+    violators = violators " " $0
+}
+
+END {
+    if (found != 2) {
+        print "eco_left: no extracted slack report in " FILENAME > "/dev/stderr"
+        exit 1
+    }
+    left = ""
+    if (setup < 0) {
+        left = left "setup " setup " ps "
+    }
+    if (hold < 0) {
+        left = left "hold " hold " ps "
+    }
+    if (violators != "") {
+        left = left "violators:" violators
+    }
+    print (left == "" ? "no miss" : left)
+}
