@@ -97,7 +97,7 @@ TILE_ABSTRACT_CORNERS = WC TC BC
 
 .PHONY: tile-abstract
 tile-abstract: tile-eco
-	@hash=$$( { cat $(TILE_STAMPS)/eco; cat flow/lpm_tile/abstract.tcl flow/lpm_tile/clock_insertion.tcl constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(TILE_STAMPS)/eco; cat flow/lpm_tile/abstract.tcl flow/lpm_tile/abstract_obstruction.tcl flow/lpm_tile/clock_insertion.tcl constraints/lpm_tile_func.sdc; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(TILE_STAMPS)/abstract ] && [ -f $(TILE_ECO_RESULTS)/lpm_tile.lef ] && [ "$$(cat $(TILE_STAMPS)/abstract)" = "$$hash" ]; then \
 		echo "tile-abstract: inputs unchanged"; \
 	else \

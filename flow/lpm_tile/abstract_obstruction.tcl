@@ -95,8 +95,14 @@ proc tile_full_obstruction {lef_file layers} {
         }
     }
 
-    # The abstract's own obstruction is replaced on the routing layers, and
-    # its implant layers are kept.
+    # The abstract's own obstruction is replaced on the routing layers. Its
+    # implant layers are kept, each over the whole outline, since their
+    # extent follows the fill cells and would make the views of the placed
+    # and the routed tile differ.
+    lassign $die_box die_left die_bottom die_right die_top
+    set die_rect [format "      RECT %.3f %.3f %.3f %.3f ;" \
+        [expr {double($die_left) / $units}] [expr {double($die_bottom) / $units}] \
+        [expr {double($die_right) / $units}] [expr {double($die_top) / $units}]]
     set stream [open $lef_file r]
     set lines [split [read $stream] "\n"]
     close $stream
@@ -120,9 +126,9 @@ proc tile_full_obstruction {lef_file layers} {
             } elseif {[lindex $words 0] eq "LAYER"} {
                 set kept_layer [expr {[lindex $words 1] ni $layers}]
                 if {$kept_layer} {
-                    lappend output $line
+                    lappend output $line $die_rect
                 }
-            } elseif {$kept_layer} {
+            } elseif {$kept_layer && [lindex $words 0] ne "RECT"} {
                 lappend output $line
             }
             continue

@@ -60,7 +60,7 @@ top-tile-view:
 		else \
 			stage=place; view_odb=$(TILE_PLACED)/3_place.odb; view_args="TILE_VIEW_ODB=$$view_odb"; \
 		fi; \
-		hash=$$(cat $$view_odb flow/lpm_top/tile_view.tcl flow/lpm_tile/clock_insertion.tcl constraints/lpm_tile_func.sdc | sha256sum | cut -c1-64); \
+		hash=$$(cat $$view_odb flow/lpm_top/tile_view.tcl flow/lpm_tile/abstract_obstruction.tcl flow/lpm_tile/clock_insertion.tcl constraints/lpm_tile_func.sdc | sha256sum | cut -c1-64); \
 		if [ -f $(TILE_VIEWS)/lpm_tile_typ.lib ] && [ "$$(cat $(TILE_VIEWS)/view.hash 2>/dev/null)" = "$$stage $$hash" ]; then \
 			echo "top-tile-view: run-time abstract of the tile after $$stage, up to date"; \
 		else \
