@@ -118,7 +118,8 @@ late-kit-margin-top-flops:
 # its constraints and the late kit's extraction. Banned cells are swapped in
 # place by eco/late_eco_edits.tcl, and cells that nothing changes stay
 # locked through legalization and routing. Like tile-eco, a second pass
-# repairs what the first one's routing left, on a new extraction.
+# repairs what the first one's routing left, on a new extraction, when the
+# first pass's own extraction shows a miss.
 #
 # LATE_ECO_FROZEN on make's command line takes the database from that
 # folder instead, and then neither the frozen tile nor the late kit is built.
@@ -128,7 +129,7 @@ LATE_ECO_LOGS     = $(TILE_WORK)/logs/asap7/lpm_tile/late
 LATE_ECO_STAMP    = $(TILE_WORK)/stamps/late/eco
 LATE_BANNED      := XOR2xp5_ASAP7_75t_* XNOR2xp5_ASAP7_75t_* MAJIxp5_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 LATE_DONT_USE    := $(TILE_DONT_USE) $(LATE_BANNED)
-LATE_ECO_INPUTS  := eco/late_kit.tcl eco/late_extract.tcl eco/late_eco_edits.tcl flow/lpm_tile/eco_repair.tcl \
+LATE_ECO_INPUTS  := eco/late_kit.tcl eco/late_extract.tcl eco/late_eco_edits.tcl flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_left.awk \
 	flow/lpm_tile/eco_edits.tcl flow/common/eco_repair.tcl flow/common/flop_vt.tcl flow/lpm_tile/global_route.tcl \
 	flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc
 TILE_ORFS_LATE    = $(TILE_ORFS) FLOW_VARIANT=late PLATFORM_DIR=$(LATE_KIT) "DONT_USE_CELLS=$(LATE_DONT_USE)" \
@@ -153,8 +154,12 @@ late-eco-tile: $(if $(filter command line,$(origin LATE_ECO_FROZEN)),,tile-eco l
 			openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/late_extract.tcl > $(LATE_ECO_LOGS)/6_late_extract.log 2>&1 && \
 		$(TILE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco TILE_ECO_SOURCE=source \
 			ECO_SPEF=late.spef && \
-		$(TILE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_2 TILE_ECO_SOURCE=. \
-			ECO_SPEF=5_route_eco.spef ECO_CLOCK_RESIZE=0 && \
+		left=$$(awk -f flow/lpm_tile/eco_left.awk $(LATE_ECO_LOGS)/6_eco.log) && \
+		echo "late-eco-tile: first pass leaves $$left" && \
+		if [ "$$left" != "no miss" ]; then \
+			$(TILE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_2 TILE_ECO_SOURCE=. \
+				ECO_SPEF=5_route_eco.spef ECO_CLOCK_RESIZE=0 || exit 1; \
+		fi && \
 		$(TILE_ORFS_LATE) DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds && \
 		echo $$hash > $(LATE_ECO_STAMP); \
 	fi

@@ -111,3 +111,5 @@ top_noseed_2,lpm_top,place (trial),-22.7,-369.5,0.0,,,,52789,958750e,top_seed_2 
 top_place_6,lpm_top,place,-5.3,-54.8,-0.1,,,,52741,e2f7b29,build/lpm_top on the run-time views of the fourth tile build (6 threads); identical to top_seed_2; superseded by top_place_7 after the func constraints' scan_en change
 top_cts_trial_3,lpm_top,cts trial (stopped),-609.2,-119647,,,,,,e2f7b29,tree stage on a copy of top_seed_2 with the run-time view of the tile after its tree (insertion 367.7 ps at WC; 4 threads): register mean 634.0 ps at WC; repair started at -609.2 ps on scan_en to u_regs_host.address_q[6]/SE (618 endpoints) and stopped after 312 rounds with ODB-0370 on the SE pin of the dont_touch clock gate u_regs_host.g_stage[3].u_gate.u_icg; the crossing bound from clk to reg_clk counts from clk's source edge while scan_en's budget counts from the clk registers' mean arrival
 top_early_3,lpm_top,signoff (early trial),,,,,,,,e2f7b29+,--early on top_seed_2's placed database with a trial shift SDC that took scan_en into the reg_clk chain against reg_clk and cut its crossings: constrained fails (clk to reg_clk: no bound on 235 paths; reg_clk to clk: 10003); the trial SDC was not kept
+tile_build_4,lpm_tile,final,17.36,0,-0.90,0,0,,,5898d8b,make tile-final from an empty build folder on 8 threads at the third build's inputs: every figure repeats the third build (tile_cts_7 2741 hold buffers; tile_drt_7 10072/1397/908/23/1/1/0 and 447662 um; setup +17.36 and hold -0.90 ps in the final report); wall times synthesis 1.5 min, floorplan 1 min, placement 6 min, tree 5 min, global route 5 min, detailed route 1 h 22 min, fill and report 5 min
+top_place_7,lpm_top,place,-5.3,-59.9,-0.1,,,,52737,78dde09,build/lpm_top after the func constraints leave scan_en's setup to shift (6 threads, 20 min with synthesis); superseded by top_place_8 for the tile LEF's implant obstructions
