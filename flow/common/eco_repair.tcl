@@ -137,6 +137,15 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+# The flow's own padding, which holds only for the session that sets it,
+# so that new and resized cells keep a site from their neighbours as every
+# other cell does. A run without it stalled at 323 M1 and M2 spacing
+# violations for three iterations.
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+    set_placement_padding -global \
+        -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
