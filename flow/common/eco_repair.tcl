@@ -185,6 +185,47 @@ foreach inst $changed {
         dict set reroute [$net getName] $net
     }
 }
+
+# The nets of each changed cell's neighbours as well. Their wires and pin
+# access were made for the cells that stood there before, and a net that
+# keeps its wire has no guide, so the router cannot move it. The stage
+# without this stalled at about 120 M1 and 190 M2 spacing violations.
+set margin [expr {round(0.3 * $dbu)}]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] $inst
+}
+set neighbours 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - $margin}]
+    set x_high [expr {[$box xMax] + $margin}]
+    set y_low [expr {[$box yMin] - $margin}]
+    set y_high [expr {[$box yMax] + $margin}]
+    dict for {row_y row_insts} $rows {
+        if {$row_y > $y_high || $row_y + [$box dy] < $y_low} {
+            continue
+        }
+        foreach other $row_insts {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+                || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} {
+                continue
+            }
+            foreach net [signal_nets_of $other] {
+                if {![dict exists $reroute [$net getName]]} {
+                    dict set reroute [$net getName] $net
+                    incr neighbours
+                }
+            }
+        }
+    }
+}
+puts "eco: $neighbours nets of the changed cells' neighbours routed again too"
 set taken_off [destroy_wires [dict values $reroute]]
 puts "eco: wires of $taken_off nets taken off for routing again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
