@@ -207,7 +207,7 @@ foreach inst $changed {
     set y_low [expr {[$box yMin] - $margin}]
     set y_high [expr {[$box yMax] + $margin}]
     dict for {row_y row_insts} $rows {
-        if {$row_y > $y_high || $row_y + [$box dy] < $y_low} {
+        if {$row_y > $y_high || $row_y + [$box getDY] < $y_low} {
             continue
         }
         foreach other $row_insts {
