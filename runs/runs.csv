@@ -113,3 +113,5 @@ top_cts_trial_3,lpm_top,cts trial (stopped),-609.2,-119647,,,,,,e2f7b29,tree sta
 top_early_3,lpm_top,signoff (early trial),,,,,,,,e2f7b29+,--early on top_seed_2's placed database with a trial shift SDC that took scan_en into the reg_clk chain against reg_clk and cut its crossings: constrained fails (clk to reg_clk: no bound on 235 paths; reg_clk to clk: 10003); the trial SDC was not kept
 tile_build_4,lpm_tile,final,17.36,0,-0.90,0,0,,,5898d8b,make tile-final from an empty build folder on 8 threads at the third build's inputs: every figure repeats the third build (tile_cts_7 2741 hold buffers; tile_drt_7 10072/1397/908/23/1/1/0 and 447662 um; setup +17.36 and hold -0.90 ps in the final report); wall times synthesis 1.5 min, floorplan 1 min, placement 6 min, tree 5 min, global route 5 min, detailed route 1 h 22 min, fill and report 5 min
 top_place_7,lpm_top,place,-5.3,-59.9,-0.1,,,,52737,78dde09,build/lpm_top after the func constraints leave scan_en's setup to shift (6 threads, 20 min with synthesis); superseded by top_place_8 for the tile LEF's implant obstructions
+tile_eco_4,lpm_tile,repair stage (stopped),,,,,323,,,5898d8b,first pass on tile_build_4 (8 threads): 3 registers moved to leaf nets, 11 clock drivers resized, 134 new or resized cells, wires of 125 nets taken off; detailed route 3464/442/376/323/323/323 violations (M1 spacing 120, M2 spacing 190) and stopped in its seventh iteration after 1 h 30 min (runs/tile_eco_4.rst)
+tile_eco_5,lpm_tile,repair stage (stopped),,,,,3379,,,9422f1b,as tile_eco_4 with the flow's cell padding set before legalization: first iteration 3379 violations with 119 M1 and 255 M2 spacing; stopped in the second iteration
