@@ -54,8 +54,22 @@ Third attempt: the neighbours' nets as well
 
 The nets of every cell within 0.3 um of a changed cell are now taken off and
 routed again with the changed cells' own nets
-(``flow/common/eco_repair.tcl``). Its figures follow in runs/runs.csv
-(tile_eco_6).
+(``flow/common/eco_repair.tcl``), 1,618 more nets, 1,743 in all
+(tile_eco_6). The first iteration read 11,608 violations and the second
+927, and the M1 spacing stayed at 105 and 103:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing      103    180     50      0      8      0      2      0      1
+   eolKeepOut           0    195     44      0     19      0      0      0      3
+
+So the M1 violations are not made by the neighbours' wires either. We
+stopped the run in its third iteration for lack of time. Where the
+M1 violations lie, and between which shapes, was not read: the router
+writes its report only when it ends. The next step is a pass that stops
+after its first iteration and writes that report, then the shapes next to
+the 134 new and resized cells.
 
 Route time
 ----------

@@ -6,7 +6,7 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 The picture is the routed tile before its repair stage, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the bank channels, and the pins in the southeast. It was drawn from the third build (tile_drt_7), and the fourth build, made again from an empty build folder, repeats that build figure for figure (tile_build_4). doc/img/lpm_top_place.png shows the top level placed on the tile's views in its latest build (top_place_8), and doc/img/lpm_top_congestion.png the second build's global-route congestion map (runs/top_route_1.rst).
 
-The design is not signed off. The tile's whole sign-off run, before its repair stage, fails only on hold and clock slew (signoff_tile_6). Its repair stage stalled twice in detailed routing on this build and runs again with a fix (runs/tile_eco_4.rst). The top is placed on the tile's views with its search registers in the middle of the top cell (runs/top_place_seed.rst) and has not been routed again since its second build, whose misses stand in signoff/pending.
+The design is not signed off. The tile's whole sign-off run, before its repair stage, fails only on hold and clock slew (signoff_tile_6). Its repair stage stalled twice in detailed routing on this build and was stopped a third time with 103 M1 spacing violations left (runs/tile_eco_4.rst), so signoff_tile_6's misses stand for the tile. The top is placed on the tile's views with its search registers in the middle of the top cell (runs/top_place_seed.rst) and has not been routed again since its second build, whose misses stand in signoff/pending.
 
 ## RTL freeze
 
@@ -18,7 +18,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk`, tile | 1.0 GHz | third build, routed, before its repair stage: setup WNS +17.4 ps (met); hold -0.9 ps at FF on 1 endpoint in func and -38.1 ps at SS on 11 endpoints in shift, scan_en to scan flops (miss). Second build after its repair stage's first pass: setup -3.4 ps, hold -50.7 ps at FF on 27 endpoints | `signoff run signoff/lpm_tile.toml -D tile_final=build/lpm_tile/results/asap7/lpm_tile/base` (signoff_tile_6), signoff_tile_5; runs/tile_cts_balance.rst |
+| core clock `clk`, tile | 1.0 GHz | third build, routed, before its repair stage (the fourth build repeats it, tile_build_4): setup WNS +17.4 ps (met); hold -0.9 ps at FF on 1 endpoint in func and -38.1 ps at SS on 11 endpoints in shift, scan_en to scan flops (miss). Second build after its repair stage's first pass: setup -3.4 ps, hold -50.7 ps at FF on 27 endpoints | `signoff run signoff/lpm_tile.toml -D tile_final=build/lpm_tile/results/asap7/lpm_tile/base` (signoff_tile_6), signoff_tile_5; runs/tile_cts_balance.rst |
 | core clock `clk`, top | 1.0 GHz | second build, routed: setup WNS -85.9 ps, 531 of 22,726 endpoints miss; hold -4.4 ps at FF on 2 endpoints (miss). Flat, both levels routed: setup -45.6 ps top to tiles, -28.8 ps tiles to top; hold -15.8 ps tiles to top. Latest build, placed with the search registers seeded (estimates, ideal clocks): setup -5.3 ps, TNS -59.9 ps (-22.7 ps and -369.5 ps without the seed) | `signoff run signoff/lpm_top.toml` (signoff_top_3); `make flat-timing` (flat_timing_2); top_place_8, top_noseed_2 |
 | register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_place_8, top_cts_5 |
 | scan shift | 100 MHz | shift now times scan_en itself. Tile, third build: setup met; hold -38.1 ps at SS from scan_en (miss). Top, second build (hand-off check): setup -565.45 ps at SS from scan_en into the reg_clk chain (miss). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, about 600 ps later, so no layout meets it (signoff/pending). Scan flush: SCAN PASS on the routed top's 24 chains, 43,539 bits compared | signoff_tile_6, handoff_top_1; `make scan-shift` (scan_shift_top_3) |
@@ -37,7 +37,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 59.6 ps and response registers within 74.5 ps of their common mean at WC (miss) | `make targets` on the top's tree (targets_2) |
 | static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile, third build: VDD 0.65%, VSS 0.55%, 49.95 mW on the workload (0.38% and 0.42% in the second build, before the rails' cuts were spaced to 0.54 um). Top as built: VDD 8.61% at u_tile_2, VSS 7.11% at u_tile_3 (miss), 236.4 mW. Top with the new grid on a copy of the routed top, not routed again (estimate): VDD 1.02%, VSS 1.20% | signoff_tile_6, signoff_top_6, top_grid_1 (runs/top_grid_1.rst) |
 | ECO for the kit's late release | no banned cell, 90% of cells in place, every target met | not run on a signed-off database. The tile's ECO stage (`make late-eco-tile`), its own checks with their bad-input cases and its sign-off configuration (signoff/lpm_tile_eco.toml) are written and were tried on the second build. The late kit's run-time copy is built (`make late-kit`); on the late rules, setup falls by 31 ps at each level (tile -34.5 ps, top -116.0 ps); banned instances: tile 0, top 69 SLVT scan flops put there by a repair's Vt swap, which the flow now undoes after every repair | late_kit_1, late_kit_count_1, late_margin_tile_1, late_margin_top_1 (runs/late_kit_margin.rst) |
-| sign-off | SIGNOFF PASS at every level | not signed off. Tile, third build before its repair stage: SIGNOFF FAIL, 25 checks pass (routing, DRC, LVS, equiv, rtl, bench, gatesim, coverage, mutants, power, IR and the rest); fails on hold (scan_en in shift, and 0.9 ps in func) and clock slew; the two pending rows nothing failed under are removed. Top, second build: SIGNOFF FAIL in its first whole run; gatesim has since passed (signoff_top_8) | signoff_tile_6, signoff_top_3; runs/top_signoff_1.rst |
+| sign-off | SIGNOFF PASS at every level | not signed off. Tile, third build before its repair stage (the fourth build's database is the same): SIGNOFF FAIL, 25 checks pass (routing, DRC, LVS, equiv, rtl, bench, gatesim, coverage, mutants, power, IR and the rest); fails on hold (scan_en in shift, and 0.9 ps in func) and clock slew; the two pending rows nothing failed under are removed. Top, second build: SIGNOFF FAIL in its first whole run; gatesim has since passed (signoff_top_8) | signoff_tile_6, signoff_top_3; runs/top_signoff_1.rst |
 
 `QUEUE_DEPTH` is 8, the depth whose tile comes nearest 22,000 cells (10,893 at 2, 14,823 at 4, 22,390 at 8; runs/tile_synthesis_depth.rst). The cycle model set 8 lookup contexts per lane group (doc/model.rst). The top's 50,190 cells are 2.8 times the first estimate of 18,000; the specification's size section gives the count by unit and the reason, and plans the top at 50,000.
 
@@ -56,8 +56,8 @@ Closed:
 
 Open, each with its figure in signoff/pending or above:
 
-- The tile's repair stage. On the fourth build its detailed route stalled at 323 violations (M1 and M2 spacing), then read 3,379 after its first iteration with the cell padding set; the third attempt also routes again the nets of each changed cell's neighbours (runs/tile_eco_4.rst). TILE_ECO_STATUS
-- The top is to be built through its tree and route on the tile's final views. A tree-stage trial on the latest placement with the tile's view after its tree (367.7 ps insertion against the routed tile's 288.8 ps) TOP_CTS_STATUS. Until the top is routed again, signoff_top_3's misses stand: setup -85.9 ps on 531 endpoints, hold -4.4 ps, slew on 733 pins and capacitance on 35, clock slew 234.0 ps at TT, the LVS short and the macro check from routing on an older tile view, the RTL comparison (runs/top_rtl_check.rst), IR drop 8.61% and 7.11% (1.02% and 1.20% estimated with the new grid, top_grid_1), and DRC with no verdict.
+- The tile's repair stage. On the fourth build its detailed route stalled at 323 violations (M1 and M2 spacing), then read 3,379 after its first iteration with the cell padding set; the third attempt also routes again the nets of each changed cell's neighbours (runs/tile_eco_4.rst). Its first two iterations read 11,608 and 927 violations, 103 of them M1 spacing, which the router cannot move since the tile routes no signal on M1, and the route was stopped (tile_eco_6). The stage has not finished on this build, so signoff_tile_6's hold misses (-0.9 ps in func, -38.1 ps in shift from scan_en) and its clock slew (97.3 ps at TT) stand, and the tile's views and the top's tree wait for it. The cause of the M1 violations is not found yet.
+- The top is to be built through its tree and route on the tile's final views. A tree-stage trial on the latest placement with the tile's view after its tree (367.7 ps insertion against the routed tile's 288.8 ps), not kept, read a register mean of 634.0 ps at WC, setup -110.1 ps after repair on the tile scan outputs to the south edge, and a hold repair that stopped improving at -49.95 ps on the ingress slots' scan inputs after 2,251 buffers (top_cts_trial_4). Until the top is routed again, signoff_top_3's misses stand: setup -85.9 ps on 531 endpoints, hold -4.4 ps, slew on 733 pins and capacitance on 35, clock slew 234.0 ps at TT, the LVS short and the macro check from routing on an older tile view, the RTL comparison (runs/top_rtl_check.rst), IR drop 8.61% and 7.11% (1.02% and 1.20% estimated with the new grid, top_grid_1), and DRC with no verdict.
 - The top's shift mode misses setup on scan_en's paths into the reg_clk chain by 565.45 ps (handoff_top_1). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, so no layout meets it. Timing that branch against reg_clk fails sign-off's constrained check (top_early_3). A reg_clk register that retimes scan_en for that chain is left to try.
 - Flat timing fails (flat_timing_2), and the port registers of both levels lie 59.6 and 74.5 ps from their common mean against 30 ps (targets_2). Both wait for the top's next tree.
 - The ECO for the kit's late release has not run on a signed-off database, and the top's ECO stage and its sign-off configuration are not written. The hand-off views are built by `make handoff` and were checked on the second build (handoff_tile_1, handoff_top_1).
