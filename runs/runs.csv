@@ -116,4 +116,4 @@ top_place_7,lpm_top,place,-5.3,-59.9,-0.1,,,,52737,78dde09,build/lpm_top after t
 tile_eco_4,lpm_tile,repair stage (stopped),,,,,323,,,5898d8b,first pass on tile_build_4 (8 threads): 3 registers moved to leaf nets, 11 clock drivers resized, 134 new or resized cells, wires of 125 nets taken off; detailed route 3464/442/376/323/323/323 violations (M1 spacing 120, M2 spacing 190) and stopped in its seventh iteration after 1 h 30 min (runs/tile_eco_4.rst)
 tile_eco_5,lpm_tile,repair stage (stopped),,,,,3379,,,9422f1b,as tile_eco_4 with the flow's cell padding set before legalization: first iteration 3379 violations with 119 M1 and 255 M2 spacing; stopped in the second iteration
 top_cts_trial_4,lpm_top,cts trial (stopped),-110.1,-378.8,-49.95,,,,,34628b7,tree stage on a copy of top_place_8 with the run-time view of the tile after its tree (insertion 367.7 ps at WC against 288.8 routed; 4 threads): register mean 634.0 ps at WC, latest tile pin 278.4 ps; setup repair took 386 failing endpoints from -154.0 ps to -110.1 ps on scan_out[1] with 9 left (the tile's scan outputs through the top to the south edge, against the 500 ps output budget); hold repair started at -75.2 ps on 2474 endpoints (scan inputs of the ingress slots) and was stopped after 2200 rounds and 2251 buffers at -49.95 ps, no longer improving; the stand-in view's insertion is 79 ps above the routed tile's
-tile_eco_6,lpm_tile,repair stage (stopped),,,,,927,,,93cfa24,as tile_eco_5 with the nets of every cell within 0.3 um of a changed cell routed again (1618 more nets, 1743 in all): detailed route 11608 then 927 violations after two iterations of 25 min each, with 103 M1 spacing among them (105 after the first); stopped in its third iteration for lack of time; the M1 violations are not between routed signal wires, since the tile routes none on M1, and their cause is not found
+tile_eco_6,lpm_tile,repair stage (stopped),,,,,927,,,93cfa24,as tile_eco_5 with the nets of every cell within 0.3 um of a changed cell routed again (1618 more nets, 1743 in all): detailed route 11608, 927 and 635 violations after three iterations (25, 25 and 14 min), with 105, 103 and 103 M1 spacing and 168 M2 spacing after the third; stopped in its fourth iteration for lack of time; the cause of the M1 violations is not found

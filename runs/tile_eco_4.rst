@@ -31,9 +31,10 @@ for the first and 20 for the second on 8 threads:
    Short                0     10
    eolKeepOut           0      3
 
-M1 carries no routing in the tile, so the M1 spacing could only be between
-cell shapes and the pin access of existing wires. We stopped the run in its
-seventh iteration. Two causes were found in the script:
+M1 carries no signal routing in the tile (``MIN_ROUTING_LAYER`` is M2), so
+we took the M1 spacing to lie between cell shapes and the pin access of
+existing wires. We stopped the run in its seventh iteration. Reading the
+script gave two candidate causes:
 
 * The repair session never set the flow's one-site cell padding, which
   holds only in the session that sets it, so the new and resized cells were
@@ -55,17 +56,17 @@ Third attempt: the neighbours' nets as well
 The nets of every cell within 0.3 um of a changed cell are now taken off and
 routed again with the changed cells' own nets
 (``flow/common/eco_repair.tcl``), 1,618 more nets, 1,743 in all
-(tile_eco_6). The first iteration read 11,608 violations and the second
-927, and the M1 spacing stayed at 105 and 103:
+(tile_eco_6). The first three iterations read 11,608, 927 and 635
+violations, and the M1 spacing stayed at 105, 103 and 103. After the third:
 
 .. code-block:: text
 
    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
-   Metal Spacing      103    180     50      0      8      0      2      0      1
-   eolKeepOut           0    195     44      0     19      0      0      0      3
+   Metal Spacing      103    168     19      0      5      0      1      0      0
+   eolKeepOut           0     81     22      0      7      0      3      0      0
 
 So the M1 violations are not made by the neighbours' wires either. We
-stopped the run in its third iteration for lack of time. Where the
+stopped the run in its fourth iteration for lack of time. Where the
 M1 violations lie, and between which shapes, was not read: the router
 writes its report only when it ends. The next step is a pass that stops
 after its first iteration and writes that report, then the shapes next to

@@ -56,7 +56,7 @@ Closed:
 
 Open, each with its figure in signoff/pending or above:
 
-- The tile's repair stage. On the fourth build its detailed route stalled at 323 violations (M1 and M2 spacing), then read 3,379 after its first iteration with the cell padding set; the third attempt also routes again the nets of each changed cell's neighbours (runs/tile_eco_4.rst). Its first two iterations read 11,608 and 927 violations, 103 of them M1 spacing, which the router cannot move since the tile routes no signal on M1, and the route was stopped (tile_eco_6). The stage has not finished on this build, so signoff_tile_6's hold misses (-0.9 ps in func, -38.1 ps in shift from scan_en) and its clock slew (97.3 ps at TT) stand, and the tile's views and the top's tree wait for it. The cause of the M1 violations is not found yet.
+- The tile's repair stage. On the fourth build its detailed route stalled at 323 violations (M1 and M2 spacing), then read 3,379 after its first iteration with the cell padding set; the third attempt also routes again the nets of each changed cell's neighbours (runs/tile_eco_4.rst). Its first three iterations read 11,608, 927 and 635 violations, 103 of them M1 spacing that stayed the same from the second iteration on, and the route was stopped (tile_eco_6). The stage has not finished on this build, so signoff_tile_6's hold misses (-0.9 ps in func, -38.1 ps in shift from scan_en) and its clock slew (97.3 ps at TT) stand, and the tile's views and the top's tree wait for it. The cause of the M1 violations is not found yet.
 - The top is to be built through its tree and route on the tile's final views. A tree-stage trial on the latest placement with the tile's view after its tree (367.7 ps insertion against the routed tile's 288.8 ps), not kept, read a register mean of 634.0 ps at WC, setup -110.1 ps after repair on the tile scan outputs to the south edge, and a hold repair that stopped improving at -49.95 ps on the ingress slots' scan inputs after 2,251 buffers (top_cts_trial_4). Until the top is routed again, signoff_top_3's misses stand: setup -85.9 ps on 531 endpoints, hold -4.4 ps, slew on 733 pins and capacitance on 35, clock slew 234.0 ps at TT, the LVS short and the macro check from routing on an older tile view, the RTL comparison (runs/top_rtl_check.rst), IR drop 8.61% and 7.11% (1.02% and 1.20% estimated with the new grid, top_grid_1), and DRC with no verdict.
 - The top's shift mode misses setup on scan_en's paths into the reg_clk chain by 565.45 ps (handoff_top_1). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, so no layout meets it. Timing that branch against reg_clk fails sign-off's constrained check (top_early_3). A reg_clk register that retimes scan_en for that chain is left to try.
 - Flat timing fails (flat_timing_2), and the port registers of both levels lie 59.6 and 74.5 ps from their common mean against 30 ps (targets_2). Both wait for the top's next tree.
