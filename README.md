@@ -14,7 +14,7 @@ The RTL is frozen at commit 932ac6f, with the last changes that review cases cal
 
 ## Targets
 
-Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The figures of the tile's third build come from the flow of commit 63b519c and the RTL of commit 932ac6f with the queue check's change of accfb23, under which the tile's netlist lost the check's logic (22,532 cells against 22,390); the top's routed figures come from its second build, of the frozen RTL, and its placed figures from its latest placement (top_place_8). runs/runs.csv gives the commit of each run, and the README's figures stand as of commit COMMIT_HERE.
+Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The figures of the tile's third build come from the flow of commit 63b519c and the RTL of commit 932ac6f with the queue check's change of accfb23, under which the tile's netlist lost the check's logic (22,532 cells against 22,390); the top's routed figures come from its second build, of the frozen RTL, and its placed figures from its latest placement (top_place_8). runs/runs.csv gives the commit of each run, and the README's figures stand as of commit 5c9ece3.
 
 | target | specification | measured | run |
 |---|---|---|---|
