@@ -117,3 +117,4 @@ tile_eco_4,lpm_tile,repair stage (stopped),,,,,323,,,5898d8b,first pass on tile_
 tile_eco_5,lpm_tile,repair stage (stopped),,,,,3379,,,9422f1b,as tile_eco_4 with the flow's cell padding set before legalization: first iteration 3379 violations with 119 M1 and 255 M2 spacing; stopped in the second iteration
 top_cts_trial_4,lpm_top,cts trial (stopped),-110.1,-378.8,-49.95,,,,,34628b7,tree stage on a copy of top_place_8 with the run-time view of the tile after its tree (insertion 367.7 ps at WC against 288.8 routed; 4 threads): register mean 634.0 ps at WC, latest tile pin 278.4 ps; setup repair took 386 failing endpoints from -154.0 ps to -110.1 ps on scan_out[1] with 9 left (the tile's scan outputs through the top to the south edge, against the 500 ps output budget); hold repair started at -75.2 ps on 2474 endpoints (scan inputs of the ingress slots) and was stopped after 2200 rounds and 2251 buffers at -49.95 ps, no longer improving; the stand-in view's insertion is 79 ps above the routed tile's
 tile_eco_6,lpm_tile,repair stage (stopped),,,,,927,,,93cfa24,as tile_eco_5 with the nets of every cell within 0.3 um of a changed cell routed again (1618 more nets, 1743 in all): detailed route 11608, 927 and 635 violations after three iterations (25, 25 and 14 min), with 105, 103 and 103 M1 spacing and 168 M2 spacing after the third; stopped in its fourth iteration for lack of time; the cause of the M1 violations is not found
+late_eco_trial_1,lpm_tile,late ECO (trial),-6.59,-12.76,,,,,,6ccf529+,the late kit's ECO stage before it was committed, on a copy of the third build's routed tile (which holds no banned cell) with banned cells seeded: 47 instances swapped; on the late extraction setup -6.59 ps and hold +0.80 ps before repair; repair took hold from -23.9 to +6.0 ps on its own estimate and moved 267 cells; its detailed route needed more than 8 GB and about 40 min a pass on 3 threads and was stopped; fill and GDS on the late kit without that route gave WNS -6.59 ps, TNS -12.76 ps in 3 min 17 s; the own checks on that database: 0 banned, 26696 of 26696 standard cells in place, SLVT 0.83%
