@@ -44,14 +44,15 @@ endef
 $(eval $(call tile_stage,synth,,$(TILE_RTL) constraints/lpm_tile_func.sdc $(TILE_CONFIG),"DONT_USE_CELLS=$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
 $(eval $(call tile_stage,floorplan,synth,$(TILE_CONFIG) flow/common/scan.tcl flow/common/scan_enable_tree.tcl constraints/lpm_tile_func.sdc $(addprefix flow/lpm_tile/,floorplan_size.tcl floorplan_scan.tcl pins.tcl macros.tcl pdn.tcl),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-floorplan,2_floorplan.odb))
 $(eval $(call tile_stage,place,floorplan,$(TILE_CONFIG) flow/common/scan.tcl $(addprefix flow/lpm_tile/,place_scan.tcl place_report.tcl),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-place,3_place.odb))
-$(eval $(call tile_stage,cts,place,$(TILE_CONFIG) constraints/lpm_tile_func.sdc flow/lpm_tile/cts_plan.tcl flow/lpm_tile/cts_timing.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-cts,4_cts.odb))
+$(eval $(call tile_stage,cts,place,$(TILE_CONFIG) constraints/lpm_tile_func.sdc flow/lpm_tile/cts_plan.tcl flow/lpm_tile/cts_timing.tcl flow/lpm_tile/clock_rehang.tcl flow/common/clock_resize.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-cts,4_cts.odb))
 $(eval $(call tile_stage,route,cts,$(TILE_CONFIG) flow/lpm_tile/global_route.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-route,5_route.odb))
 $(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT_USE_CELLS=$(TILE_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds,6_final.gds))
 
 # Repair of the routed tile on its extracted parasitics (eco variant), by the
 # script that both levels share (flow/common/eco_repair.tcl). The first pass
 # reads the base variant's routed database and parasitics and writes the eco
-# variant's 5_route.odb. A second pass repairs what the first one's routing
+# variant's 5_route.odb; where the base variant has no miss, it writes the
+# database unchanged (ECO_SKIP_CLEAN). A second pass repairs what the first one's routing
 # left, on a new extraction, and runs only when the first pass's own
 # extraction still shows a setup or hold miss or a slew or capacitance
 # violator, since each pass's detailed route takes about an hour. The flow
@@ -60,7 +61,8 @@ $(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/lpm_tile/eco
 TILE_ECO_LOGS    = $(TILE_WORK)/logs/asap7/lpm_tile/eco
 TILE_ORFS_ECO    = $(TILE_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TILE_DONT_USE)" ECO_EDIT_TCL=$(CURDIR)/flow/lpm_tile/eco_edits.tcl
-TILE_ECO_INPUTS  = flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_edits.tcl flow/common/eco_repair.tcl flow/lpm_tile/global_route.tcl \
+TILE_ECO_INPUTS  = flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_edits.tcl flow/lpm_tile/clock_rehang.tcl flow/common/eco_repair.tcl \
+	flow/common/clock_resize.tcl flow/lpm_tile/global_route.tcl \
 	flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc
 
 .PHONY: tile-eco-first tile-eco
@@ -72,7 +74,7 @@ tile-eco-first: tile-final
 		echo "tile-eco-first: inputs unchanged"; \
 	else \
 		rm -f $(TILE_STAMPS)/eco_first $(TILE_STAMPS)/eco $(TILE_ECO_RESULTS)/5_route.odb && mkdir -p $(TILE_ECO_RESULTS) && \
-		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco TILE_ECO_SOURCE=../$(TILE_VARIANT) && \
+		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco TILE_ECO_SOURCE=../$(TILE_VARIANT) ECO_SKIP_CLEAN=1 && \
 		echo $$hash > $(TILE_STAMPS)/eco_first; \
 	fi
 

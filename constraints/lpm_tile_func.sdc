@@ -18,12 +18,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Scan enable
 # Sign-off holds scan_en low in this mode, and times shift in its own. The
 # flow leaves it free, so that repair buffers its tree and also sees the
-# shift paths' hold, but does not time scan_en itself, as no sign-off mode
-# does.
-if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::env(TILE_ABSTRACT)]} {
-    set_case_analysis 0 [get_ports scan_en]
+# shift paths' hold. scan_en's own setup belongs to shift, at 100 MHz, so the
+# flow cuts it here. Its hold is the same at any period, and the flow times
+# it with the shift mode's minimum input delay (below): with the whole cut,
+# no stage repaired it, and sign-off read -38.1 ps at SS on 11 SE pins in
+# shift (signoff_tile_6).
+set flow_scan_en [expr {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::env(TILE_ABSTRACT)]}]
+if {$flow_scan_en} {
+    set_false_path -setup -from [get_ports scan_en]
 } else {
-    set_false_path -from [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Port drive and load
@@ -53,6 +57,11 @@ set_input_delay {*}$outside -max 600 [get_ports {cfg_valid cfg_op* cfg_bank* cfg
 set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_op* cfg_bank* cfg_row* cfg_way cfg_word* cfg_wdata* rst_n}]
 set_output_delay {*}$outside -max 600 [get_ports {cfg_ack cfg_busy cfg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_busy cfg_rdata*}]
+
+# scan_en in the flow, as shift holds it (section Scan enable above)
+if {$flow_scan_en} {
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 
 # Scan ports, as the chains run in capture
 set_input_delay {*}$outside -max 600 [get_ports {scan_in*}]

@@ -130,7 +130,7 @@ LATE_ECO_STAMP    = $(TILE_WORK)/stamps/late/eco
 LATE_BANNED      := XOR2xp5_ASAP7_75t_* XNOR2xp5_ASAP7_75t_* MAJIxp5_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 LATE_DONT_USE    := $(TILE_DONT_USE) $(LATE_BANNED)
 LATE_ECO_INPUTS  := eco/late_kit.tcl eco/late_extract.tcl eco/late_eco_edits.tcl flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_left.awk \
-	flow/lpm_tile/eco_edits.tcl flow/common/eco_repair.tcl flow/common/flop_vt.tcl flow/lpm_tile/global_route.tcl \
+	flow/lpm_tile/eco_edits.tcl flow/lpm_tile/clock_rehang.tcl flow/common/eco_repair.tcl flow/common/clock_resize.tcl flow/common/flop_vt.tcl flow/lpm_tile/global_route.tcl \
 	flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc
 TILE_ORFS_LATE    = $(TILE_ORFS) FLOW_VARIANT=late PLATFORM_DIR=$(LATE_KIT) "DONT_USE_CELLS=$(LATE_DONT_USE)" \
 	ECO_EDIT_TCL=$(CURDIR)/eco/late_eco_edits.tcl

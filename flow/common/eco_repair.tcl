@@ -37,6 +37,45 @@ report_check_types -max_slew -max_capacitance -violators
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] clock_resize.tcl]
+
+# A level that sets ECO_SKIP_CLEAN keeps a database with no miss as it is:
+# no setup or hold miss, no slew or capacitance violator and no clock net
+# whose loads see more than 66 ps at WC (below). Each edit costs a detailed
+# route that sweeps the whole level.
+if {[info exists ::env(ECO_SKIP_CLEAN)] && $::env(ECO_SKIP_CLEAN)} {
+    set misses {}
+    if {[worst_slack -max] < 0} {
+        lappend misses "setup [format %.2f [worst_slack -max]] ps"
+    }
+    if {[worst_slack -min] < 0} {
+        lappend misses "hold [format %.2f [worst_slack -min]] ps"
+    }
+    if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+        lappend misses "slew or capacitance violators"
+    }
+    set clock_over 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [clock_resize_load_slew $net] > 66.0} {
+            incr clock_over
+        }
+    }
+    if {$clock_over} {
+        lappend misses "$clock_over clock nets over 66 ps"
+    }
+    if {![llength $misses]} {
+        puts "eco: no miss before repair, so the database is kept as it is"
+        orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+        orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+        file copy -force $::env(RESULTS_DIR)/$source_dir/$source_spef $::env(RESULTS_DIR)/5_route_eco.spef
+        puts "eco: after repair, extracted (no edit: the source's own extraction)"
+        report_worst_slack -max
+        report_worst_slack -min
+        report_check_types -max_slew -max_capacitance -violators
+        exit
+    }
+    puts "eco: before repair, misses: [join $misses {, }]"
+}
 
 # Every instance before the edits, with its cell and place
 set before {}
@@ -66,47 +105,12 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
     source $::env(ECO_EDIT_TCL)
 }
-# Clock slew
-# Sign-off holds clock pins to 60 ps at TT, and the tree builder left a few
-# leaves above it (106.7 ps in runs/signoff_tile_1.rst). A clock driver whose
-# loads see more than 66 ps at WC takes the next larger size. Slew at SS is
-# about 1.16 times that at TT on the tile's leaves (79 ps for 68 ps in
-# signoff_tile_6), so 66 ps at WC stands for 57 ps at TT. The 80 ps used
+# Clock slew (flow/common/clock_resize.tcl), one size up where the loads
+# see more than 66 ps at WC, which stands for 57 ps at TT. The 80 ps used
 # before let 21 register pins through at 60 to 68 ps at TT (signoff_tile_6).
-set larger {
-    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
-    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx3_ASAP7_75t_L
-    ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L
-}
 set clock_resized 0
-foreach net [$block getNets] {
-    if {!$clock_resize || [$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        # Sign-off's clock-slew limit is read at register pins; a macro's
-        # clock pin is held only to the electrical limit (signoff_tile_6
-        # counts 3,990 of 3,998 clock pins, the eight SRAMs left out).
-        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
-            continue
-        }
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    set inst [$driver getInst]
-    set cell [[$inst getMaster] getName]
-    if {$worst > 66.0 && [dict exists $larger $cell]} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $cell]]
-        incr clock_resized
-        puts [format "eco: %s %s to %s, clock slew %.1f ps at WC" [$inst getName] $cell [dict get $larger $cell] $worst]
-    }
+if {$clock_resize} {
+    set clock_resized [llength [clock_resize_round $block 66.0 eco]]
 }
 puts "eco: $clock_resized clock drivers resized"
 
@@ -248,7 +252,10 @@ puts "eco: guides cleared on [clear_kept_guides $block] nets that keep their wir
 
 # Detailed route. A pin that has no access point left (DRT-1231) gets the
 # wires of every net on its cell taken off, and the route runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 30 -verbose 1]
+# ECO_DROUTE_END_ITER bounds the router's iterations (30 unless set), so that
+# a trial can stop early and still write its violation report.
+set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 30}]
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $end_iter -verbose 1]
 for {set attempt 1} {$taken_off > 0} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
         break

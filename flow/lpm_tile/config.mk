@@ -85,7 +85,11 @@ export SETUP_SLACK_MARGIN = 20
 export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/cts_plan.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_timing.tcl
-export HOLD_SLACK_MARGIN      = 6
+# Hold margin of the repairs after the tree and at global route. At 6 ps,
+# one path (a queue slot register to an SRAM's read_context[3] input) came
+# out of the route at -0.9 ps at FF, so the route took at least 6.9 ps from
+# it (signoff_tile_6); 10 ps covers that.
+export HOLD_SLACK_MARGIN      = 10
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Configuration word 0's registers are spread over the bank channels, and with
 # the default clusters its gated net reached 48 um of wire a sink and 162 ps

@@ -155,7 +155,7 @@ $(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/
 # routed tile's cell (flow/lpm_top/eco_tile_master.tcl). Sign-off,
 # flat timing and the targets read the top from the eco variant.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lpm_top/eco
-TOP_ECO_FILES = $(TOP_CONFIG) flow/lpm_top/final.mk flow/common/eco_repair.tcl flow/lpm_top/global_route.tcl \
+TOP_ECO_FILES = $(TOP_CONFIG) flow/lpm_top/final.mk flow/common/eco_repair.tcl flow/common/clock_resize.tcl flow/lpm_top/global_route.tcl \
 	flow/lpm_top/eco_tile_band.tcl flow/lpm_top/eco_tile_master.tcl constraints/lpm_top_func.sdc $(TOP_TILE_LIBS) $(TOP_TILE_LEF)
 TOP_ORFS_ECO = $(TOP_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TOP_DONT_USE)"
 

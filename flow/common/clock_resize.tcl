@@ -1,0 +1,58 @@
+# Clock drivers sized up by the slew at their loads
+#
+# Sign-off holds clock pins to 60 ps at TT. Slew at SS is about 1.16 times
+# that at TT on the tile's leaves (79 ps for 68 ps in signoff_tile_6), so a
+# driver whose loads see more than a given slew at WC takes the next larger
+# size of the same kind. Sourced by the tile's tree stage
+# (flow/lpm_tile/cts_timing.tcl, on placement estimates) and by the repair
+# stage of either level (flow/common/eco_repair.tcl, on extracted
+# parasitics). The caller has the timer's parasitics in place.
+
+set ::clock_resize_larger {
+    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx3_ASAP7_75t_L
+    ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+
+# Worst slew (ps, the timer's slew_max over its corners) at the input pins of
+# a clock net's loads. Sign-off's clock-slew limit is read at register pins;
+# a macro's clock pin is held only to the electrical limit (signoff_tile_6
+# counts 3,990 of 3,998 clock pins, the eight SRAMs left out).
+proc clock_resize_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# One round: every clock net whose loads see more than limit_ps gets its
+# driver's next size. Returns the instances resized.
+proc clock_resize_round {block limit_ps tag} {
+    set resized {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set worst [clock_resize_load_slew $net]
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {$worst > $limit_ps && [dict exists $::clock_resize_larger $cell]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $::clock_resize_larger $cell]]
+            lappend resized $inst
+            puts [format "%s: %s %s to %s, clock slew %.1f ps at WC" $tag [$inst getName] $cell \
+                [dict get $::clock_resize_larger $cell] $worst]
+        }
+    }
+    return $resized
+}
