@@ -129,7 +129,7 @@ LATE_ECO_LOGS     = $(TILE_WORK)/logs/asap7/lpm_tile/late
 LATE_ECO_STAMP    = $(TILE_WORK)/stamps/late/eco
 LATE_BANNED      := XOR2xp5_ASAP7_75t_* XNOR2xp5_ASAP7_75t_* MAJIxp5_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 LATE_DONT_USE    := $(TILE_DONT_USE) $(LATE_BANNED)
-LATE_ECO_INPUTS  := eco/late_kit.tcl eco/late_extract.tcl eco/late_eco_edits.tcl flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_left.awk \
+LATE_ECO_INPUTS  := eco/late_kit.tcl eco/late_extract.tcl eco/late_eco_edits.tcl eco/late_swaps.tcl flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_left.awk \
 	flow/lpm_tile/eco_edits.tcl flow/lpm_tile/clock_rehang.tcl flow/common/eco_repair.tcl flow/common/clock_resize.tcl flow/common/flop_vt.tcl flow/lpm_tile/global_route.tcl \
 	flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc
 TILE_ORFS_LATE    = $(TILE_ORFS) FLOW_VARIANT=late PLATFORM_DIR=$(LATE_KIT) "DONT_USE_CELLS=$(LATE_DONT_USE)" \
@@ -164,20 +164,112 @@ late-eco-tile: $(if $(filter command line,$(origin LATE_ECO_FROZEN)),,tile-eco l
 		echo $$hash > $(LATE_ECO_STAMP); \
 	fi
 
+# Late tile's views for the top
+# As tile-abstract writes the frozen tile's, each corner in an OpenROAD run
+# of its own, here from the late tile's final database with the late kit's
+# Liberty and extraction.
+LATE_ABSTRACT_STAMP  = $(TILE_WORK)/stamps/late/abstract
+LATE_ABSTRACT_INPUTS = flow/lpm_tile/abstract.tcl flow/lpm_tile/abstract_obstruction.tcl flow/lpm_tile/clock_insertion.tcl \
+	constraints/lpm_tile_func.sdc
+LATE_TILE_VIEW_FILES = lpm_tile.lef lpm_tile_slow.lib lpm_tile_fast.lib lpm_tile_typ.lib clock_insertion.txt
+
+.PHONY: late-eco-tile-abstract
+late-eco-tile-abstract: late-eco-tile
+	@hash=$$( { cat $(LATE_ECO_STAMP); cat $(LATE_ABSTRACT_INPUTS); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(LATE_ABSTRACT_STAMP) ] && [ -f $(LATE_ECO_RESULTS)/lpm_tile.lef ] && [ "$$(cat $(LATE_ABSTRACT_STAMP))" = "$$hash" ]; then \
+		echo "late-eco-tile-abstract: inputs unchanged"; \
+	else \
+		rm -f $(LATE_ABSTRACT_STAMP) $(addprefix $(LATE_ECO_RESULTS)/,$(LATE_TILE_VIEW_FILES)) && \
+		for corner in $(TILE_ABSTRACT_CORNERS); do \
+			$(TILE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner TILE_ABSTRACT_CORNER=$$corner || exit 1; \
+		done && \
+		$(TILE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/clock_insertion.tcl RUN_LOG_NAME_STEM=7_clock_insertion CLOCK_INSERTION_STAGE=final && \
+		for file in $(LATE_TILE_VIEW_FILES); do \
+			test -f $(LATE_ECO_RESULTS)/$$file || { echo "late-eco-tile-abstract: no $(LATE_ECO_RESULTS)/$$file" >&2; exit 1; }; \
+		done && \
+		echo $$hash > $(LATE_ABSTRACT_STAMP); \
+	fi
+
+# Late kit's ECO on the top
+#
+# The frozen top's final database is repaired with the late kit as the
+# platform, by the repair stage that both levels share, into FLOW_VARIANT
+# late, as top-eco repairs the routed top. Its source folder holds the frozen
+# 6_final.odb as 5_route.odb, with its constraints and the late kit's
+# extraction. The stage reads the late tile's views from a folder of their
+# own as TILE_VIEWS. Banned cells are swapped in place by eco/late_swaps.tcl,
+# the tiles then take the late tile's cell where it differs
+# (eco/late_tile_master.tcl), and the final stage merges the late tile's
+# GDS.
+#
+# The repair's wire estimate reads the top's own layer RC from
+# flow/lpm_top/global_route.tcl, which was fitted on the installed kit's
+# extraction and so is 12% light on M2 to M5. The stage's extraction after
+# the repair, and sign-off, read the late kit's rules.
+#
+# LATE_TOP_FROZEN on make's command line takes the database from that
+# folder instead, and then neither the frozen top nor the late kit is built.
+LATE_TOP_FROZEN   ?= $(TOP_WORK)/results/asap7/lpm_top/eco
+LATE_TOP_RESULTS   = $(TOP_WORK)/results/asap7/lpm_top/late
+LATE_TOP_LOGS      = $(TOP_WORK)/logs/asap7/lpm_top/late
+LATE_TOP_STAMP     = $(TOP_WORK)/stamps/late/eco
+LATE_TILE_VIEWS    = $(TOP_WORK)/tile_view_late
+LATE_TOP_DONT_USE := $(TOP_DONT_USE) $(LATE_BANNED)
+LATE_TOP_INPUTS   := eco/late_kit.tcl eco/late_extract.tcl eco/late_swaps.tcl eco/late_tile_master.tcl flow/lpm_tile/eco_left.awk \
+	flow/common/eco_repair.tcl flow/common/clock_resize.tcl flow/common/flop_vt.tcl flow/lpm_top/global_route.tcl flow/lpm_top/layer_rc.tcl \
+	flow/lpm_top/final.mk flow/lpm_top/final_report_rc.tcl $(TOP_CONFIG) constraints/lpm_top_func.sdc
+TOP_ORFS_LATE      = $(TOP_ORFS) FLOW_VARIANT=late PLATFORM_DIR=$(LATE_KIT) TILE_VIEWS=$(LATE_TILE_VIEWS) \
+	"DONT_USE_CELLS=$(LATE_TOP_DONT_USE)"
+
+.PHONY: late-eco-top
+late-eco-top: $(if $(filter command line,$(origin LATE_TOP_FROZEN)),,top-eco late-kit) late-eco-tile-abstract
+	@test -f $(LATE_KIT)/rcx_patterns.rules || { echo "late-eco-top: no late kit at $(LATE_KIT)" >&2; exit 1; }
+	@for file in 6_final.odb 6_final.sdc; do \
+		test -f $(LATE_TOP_FROZEN)/$$file || { echo "late-eco-top: no $(LATE_TOP_FROZEN)/$$file" >&2; exit 1; }; \
+	done
+	@mkdir -p $(LATE_TILE_VIEWS) $(dir $(LATE_TOP_STAMP))
+	@for file in $(LATE_TILE_VIEW_FILES); do \
+		cmp -s $(LATE_ECO_RESULTS)/$$file $(LATE_TILE_VIEWS)/$$file || cp $(LATE_ECO_RESULTS)/$$file $(LATE_TILE_VIEWS)/ || exit 1; \
+	done; \
+	cmp -s $(LATE_ECO_RESULTS)/6_final.gds $(LATE_TILE_VIEWS)/lpm_tile.gds || cp $(LATE_ECO_RESULTS)/6_final.gds $(LATE_TILE_VIEWS)/lpm_tile.gds
+	@hash=$$( { echo '$(LATE_TOP_DONT_USE)'; cat $(LATE_TOP_FROZEN)/6_final.odb $(LATE_TOP_FROZEN)/6_final.sdc \
+		$(addprefix $(LATE_TILE_VIEWS)/,$(LATE_TILE_VIEW_FILES) lpm_tile.gds) $(LATE_TOP_INPUTS); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(LATE_TOP_STAMP) ] && [ -f $(LATE_TOP_RESULTS)/6_final.gds ] && [ "$$(cat $(LATE_TOP_STAMP))" = "$$hash" ]; then \
+		echo "late-eco-top: inputs unchanged"; \
+	else \
+		rm -rf $(LATE_TOP_STAMP) $(LATE_TOP_RESULTS) && mkdir -p $(LATE_TOP_RESULTS)/source $(LATE_TOP_LOGS) && \
+		cp $(LATE_TOP_FROZEN)/6_final.odb $(LATE_TOP_RESULTS)/source/5_route.odb && \
+		cp $(LATE_TOP_FROZEN)/6_final.sdc $(LATE_TOP_RESULTS)/source/5_route.sdc && \
+		LATE_DB=$(LATE_TOP_RESULTS)/source/5_route.odb LATE_RULES=$(LATE_KIT)/rcx_patterns.rules \
+			LATE_SPEF=$(LATE_TOP_RESULTS)/source/late.spef \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/late_extract.tcl > $(LATE_TOP_LOGS)/6_late_extract.log 2>&1 && \
+		$(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=source ECO_SPEF=late.spef \
+			ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 \
+			ECO_EDIT_TCL=$(CURDIR)/eco/late_swaps.tcl && \
+		left=$$(awk -f flow/lpm_tile/eco_left.awk $(LATE_TOP_LOGS)/6_eco.log) && \
+		echo "late-eco-top: the repair leaves $$left" && \
+		$(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/eco/late_tile_master.tcl RUN_LOG_NAME_STEM=6_eco_master && \
+		$(TOP_ORFS_LATE) DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds && \
+		echo $$hash > $(LATE_TOP_STAMP); \
+	fi
+
 # Checks of the ECO's targets
 # Each runs on the ECO's final database, against the frozen one where it
 # compares, and passes only on its own PASS line (for the banned cells, a
 # count of none). Each case first breaks a copy of the ECO's database with a
 # script in tests/cases, and passes only when the check fails on it for the
-# reason that the script put there.
+# reason that the script put there. The same checks serve both levels: a
+# level's tile and SRAM instances are its macros.
 LATE_ECO_DB     ?= $(LATE_ECO_RESULTS)/6_final.odb
 LATE_CHECKS      = $(TILE_WORK)/checks/late
+LATE_TOP_ECO_DB ?= $(LATE_TOP_RESULTS)/6_final.odb
+LATE_TOP_CHECKS  = $(TOP_WORK)/checks/late
 LATE_COUNT_LIBS  = $(wildcard $(LATE_KIT)/lib/NLDM/*_SS_*.lib*)
 LATE_OPENROAD    = openroad -no_init -no_splash -threads 1 -exit
 
-# $(1) database, $(2) log
+# $(1) database, $(2) log, $(3) block
 late_check_banned = COUNT_LIBS="$(LATE_COUNT_LIBS)" COUNT_DB=$(1) $(LATE_OPENROAD) eco/banned_count.tcl > $(2) 2>&1; \
-	grep "^count: lpm_tile " $(2); grep -Eq "^count: lpm_tile 0 banned of [1-9][0-9]* instances" $(2)
+	grep "^count: $(3) " $(2); grep -Eq "^count: $(3) 0 banned of [1-9][0-9]* instances" $(2)
 # $(1) frozen database, $(2) ECO's database, $(3) log
 late_check_place = LATE_FROZEN_DB=$(1) LATE_ECO_DB=$(2) $(LATE_OPENROAD) eco/late_check_place.tcl > $(3) 2>&1; \
 	status=$$?; grep "^late_place: " $(3); test $$status -eq 0 && grep -qx "late_place: PASS" $(3)
@@ -185,51 +277,59 @@ late_check_place = LATE_FROZEN_DB=$(1) LATE_ECO_DB=$(2) $(LATE_OPENROAD) eco/lat
 late_check_slvt = LATE_ECO_DB=$(1) $(LATE_OPENROAD) eco/late_check_slvt.tcl > $(2) 2>&1; \
 	status=$$?; grep "^late_slvt: " $(2); test $$status -eq 0 && grep -qx "late_slvt: PASS" $(2)
 
-.PHONY: late-eco-checks late-eco-check-banned late-eco-check-place late-eco-check-slvt
-late-eco-checks: late-eco-check-banned late-eco-check-place late-eco-check-slvt
-
-late-eco-check-banned:
-	@mkdir -p $(LATE_CHECKS)
-	@{ $(call late_check_banned,$(LATE_ECO_DB),$(LATE_CHECKS)/banned.log); } \
-		|| { echo "late-eco-check-banned: FAIL, see $(LATE_CHECKS)/banned.log" >&2; exit 1; }
-
-late-eco-check-place:
-	@mkdir -p $(LATE_CHECKS)
-	@{ $(call late_check_place,$(LATE_ECO_FROZEN)/6_final.odb,$(LATE_ECO_DB),$(LATE_CHECKS)/place.log); } \
-		|| { echo "late-eco-check-place: FAIL, see $(LATE_CHECKS)/place.log" >&2; exit 1; }
-
-late-eco-check-slvt:
-	@mkdir -p $(LATE_CHECKS)
-	@{ $(call late_check_slvt,$(LATE_ECO_DB),$(LATE_CHECKS)/slvt.log); } \
-		|| { echo "late-eco-check-slvt: FAIL, see $(LATE_CHECKS)/slvt.log" >&2; exit 1; }
-
 # Bad inputs
-# $(1) case, $(2) script in tests/cases
-late_case_copy = rm -rf $(LATE_CHECKS)/$(1) && mkdir -p $(LATE_CHECKS)/$(1) && \
-	LATE_CASE_IN=$(LATE_ECO_DB) LATE_CASE_OUT=$(LATE_CHECKS)/$(1)/6_final.odb \
-		$(LATE_OPENROAD) $(2) > $(LATE_CHECKS)/$(1)/break.log 2>&1 \
-	|| { echo "late-eco-cases: $(1) could not be made, see $(LATE_CHECKS)/$(1)/break.log" >&2; exit 1; }
+# $(1) targets, $(2) ECO's database, $(3) folder, $(4) case, $(5) script in tests/cases
+late_case_copy = rm -rf $(3)/$(4) && mkdir -p $(3)/$(4) && \
+	LATE_CASE_IN=$(2) LATE_CASE_OUT=$(3)/$(4)/6_final.odb \
+		$(LATE_OPENROAD) $(5) > $(3)/$(4)/break.log 2>&1 \
+	|| { echo "$(1)-cases: $(4) could not be made, see $(3)/$(4)/break.log" >&2; exit 1; }
 
-.PHONY: late-eco-cases
-late-eco-cases:
-	@$(call late_case_copy,banned,tests/cases/late_eco_banned/seed.tcl)
-	@if { $(call late_check_banned,$(LATE_CHECKS)/banned/6_final.odb,$(LATE_CHECKS)/banned/check.log); }; then \
-		echo "late-eco-cases: banned check passed three banned instances" >&2; exit 1; \
+# One level's checks and cases
+# $(1) targets, $(2) block, $(3) ECO's database, $(4) frozen database,
+# $(5) folder, $(6) script that puts three banned instances in
+define late_checks
+.PHONY: $(1)-checks $(1)-check-banned $(1)-check-place $(1)-check-slvt $(1)-cases
+$(1)-checks: $(1)-check-banned $(1)-check-place $(1)-check-slvt
+
+$(1)-check-banned:
+	@mkdir -p $(5)
+	@{ $$(call late_check_banned,$(3),$(5)/banned.log,$(2)); } \
+		|| { echo "$(1)-check-banned: FAIL, see $(5)/banned.log" >&2; exit 1; }
+
+$(1)-check-place:
+	@mkdir -p $(5)
+	@{ $$(call late_check_place,$(4),$(3),$(5)/place.log); } \
+		|| { echo "$(1)-check-place: FAIL, see $(5)/place.log" >&2; exit 1; }
+
+$(1)-check-slvt:
+	@mkdir -p $(5)
+	@{ $$(call late_check_slvt,$(3),$(5)/slvt.log); } \
+		|| { echo "$(1)-check-slvt: FAIL, see $(5)/slvt.log" >&2; exit 1; }
+
+$(1)-cases:
+	@$$(call late_case_copy,$(1),$(3),$(5),banned,$(6))
+	@if { $$(call late_check_banned,$(5)/banned/6_final.odb,$(5)/banned/check.log,$(2)); }; then \
+		echo "$(1)-cases: banned check passed three banned instances" >&2; exit 1; \
 	fi; \
-	grep -Eq "^count: lpm_tile 3 banned of" $(LATE_CHECKS)/banned/check.log \
-		|| { echo "late-eco-cases: banned check did not count the three, see $(LATE_CHECKS)/banned/check.log" >&2; exit 1; }
-	@$(call late_case_copy,moved,tests/cases/late_eco_moved/move.tcl)
-	@if { $(call late_check_place,$(LATE_ECO_DB),$(LATE_CHECKS)/moved/6_final.odb,$(LATE_CHECKS)/moved/check.log); }; then \
-		echo "late-eco-cases: placement check passed a moved macro, port and cells" >&2; exit 1; \
+	grep -Eq "^count: $(2) 3 banned of" $(5)/banned/check.log \
+		|| { echo "$(1)-cases: banned check did not count the three, see $(5)/banned/check.log" >&2; exit 1; }
+	@$$(call late_case_copy,$(1),$(3),$(5),moved,tests/cases/late_eco_moved/move.tcl)
+	@if { $$(call late_check_place,$(3),$(5)/moved/6_final.odb,$(5)/moved/check.log); }; then \
+		echo "$(1)-cases: placement check passed a moved macro, port and cells" >&2; exit 1; \
 	fi; \
-	grep -q "^late_place: FAIL macro .* moved" $(LATE_CHECKS)/moved/check.log && \
-	grep -q "^late_place: FAIL port .* moved" $(LATE_CHECKS)/moved/check.log && \
-	grep -q "^late_place: FAIL .* of standard cells in place, below 90%" $(LATE_CHECKS)/moved/check.log \
-		|| { echo "late-eco-cases: placement check missed a fault, see $(LATE_CHECKS)/moved/check.log" >&2; exit 1; }
-	@$(call late_case_copy,slvt,tests/cases/late_eco_slvt/swap.tcl)
-	@if { $(call late_check_slvt,$(LATE_CHECKS)/slvt/6_final.odb,$(LATE_CHECKS)/slvt/check.log); }; then \
-		echo "late-eco-cases: SLVT check passed 30% SLVT" >&2; exit 1; \
+	grep -q "^late_place: FAIL macro .* moved" $(5)/moved/check.log && \
+	grep -q "^late_place: FAIL port .* moved" $(5)/moved/check.log && \
+	grep -q "^late_place: FAIL .* of standard cells in place, below 90%" $(5)/moved/check.log \
+		|| { echo "$(1)-cases: placement check missed a fault, see $(5)/moved/check.log" >&2; exit 1; }
+	@$$(call late_case_copy,$(1),$(3),$(5),slvt,tests/cases/late_eco_slvt/swap.tcl)
+	@if { $$(call late_check_slvt,$(5)/slvt/6_final.odb,$(5)/slvt/check.log); }; then \
+		echo "$(1)-cases: SLVT check passed 30% SLVT" >&2; exit 1; \
 	fi; \
-	grep -qx "late_slvt: FAIL SLVT share above 25%" $(LATE_CHECKS)/slvt/check.log \
-		|| { echo "late-eco-cases: SLVT check failed otherwise, see $(LATE_CHECKS)/slvt/check.log" >&2; exit 1; }
-	@echo "late-eco-cases: each check failed on its bad input"
+	grep -qx "late_slvt: FAIL SLVT share above 25%" $(5)/slvt/check.log \
+		|| { echo "$(1)-cases: SLVT check failed otherwise, see $(5)/slvt/check.log" >&2; exit 1; }
+	@echo "$(1)-cases: each check failed on its bad input"
+endef
+
+# Tile and top
+$(eval $(call late_checks,late-eco,lpm_tile,$(LATE_ECO_DB),$(LATE_ECO_FROZEN)/6_final.odb,$(LATE_CHECKS),tests/cases/late_eco_banned/seed.tcl))
+$(eval $(call late_checks,late-eco-top,lpm_top,$(LATE_TOP_ECO_DB),$(LATE_TOP_FROZEN)/6_final.odb,$(LATE_TOP_CHECKS),tests/cases/late_top_banned/seed.tcl))
