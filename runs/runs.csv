@@ -118,3 +118,6 @@ tile_eco_5,lpm_tile,repair stage (stopped),,,,,3379,,,9422f1b,as tile_eco_4 with
 top_cts_trial_4,lpm_top,cts trial (stopped),-110.1,-378.8,-49.95,,,,,34628b7,tree stage on a copy of top_place_8 with the run-time view of the tile after its tree (insertion 367.7 ps at WC against 288.8 routed; 4 threads): register mean 634.0 ps at WC, latest tile pin 278.4 ps; setup repair took 386 failing endpoints from -154.0 ps to -110.1 ps on scan_out[1] with 9 left (the tile's scan outputs through the top to the south edge, against the 500 ps output budget); hold repair started at -75.2 ps on 2474 endpoints (scan inputs of the ingress slots) and was stopped after 2200 rounds and 2251 buffers at -49.95 ps, no longer improving; the stand-in view's insertion is 79 ps above the routed tile's
 tile_eco_6,lpm_tile,repair stage (stopped),,,,,927,,,93cfa24,as tile_eco_5 with the nets of every cell within 0.3 um of a changed cell routed again (1618 more nets, 1743 in all): detailed route 11608, 927 and 635 violations after three iterations (25, 25 and 14 min), with 105, 103 and 103 M1 spacing and 168 M2 spacing after the third; stopped in its fourth iteration for lack of time; the cause of the M1 violations is not found
 late_eco_trial_1,lpm_tile,late ECO (trial),-6.59,-12.76,,,,,,6ccf529+,the late kit's ECO stage before it was committed, on a copy of the third build's routed tile (which holds no banned cell) with banned cells seeded: 47 instances swapped; on the late extraction setup -6.59 ps and hold +0.80 ps before repair; repair took hold from -23.9 to +6.0 ps on its own estimate and moved 267 cells; its detailed route needed more than 8 GB and about 40 min a pass on 3 threads and was stopped; fill and GDS on the late kit without that route gave WNS -6.59 ps, TNS -12.76 ps in 3 min 17 s; the own checks on that database: 0 banned, 26696 of 26696 standard cells in place, SLVT 0.83%
+top_place_9,lpm_top,place,-5.3,-59.9,-0.1,,,,52737,c06fe44,build/lpm_top from an empty build folder on the run-time view of the placed tile of tile_build_5 (6 threads): repeats top_place_8 figure for figure
+top_cts_diag_1,lpm_top,cts trial (diagnosis),-155.5,-7763.6,-75.18,,,,,fa8c022,tree stage on a copy of top_place_9 with the tile's view after its tree in tile_build_5 (insertion 355.5 ps at WC; 4 threads) stopped before repair: register mean 634.0 ps at WC behind a root chain of 12 BUFx4; the ten worst hold paths all start at input ports (scan_in[21] -75.2 ps; key_addr bits -74.8 to -73.6 ps) with no common-path credit between the budget's reference register and the capture register (runs/top_port_hold.rst)
+top_port_hold_1,lpm_top,cts trial,-164.1,-9611.2,15.0,,,,,fa8c022+,port hold chains then hold repair on top_cts_diag_1's database before repair: 465 BUFx2 on 97 ports in 109 s took hold from -78.1 ps to -22.8 ps; hold repair then 2598 buffers on 2583 endpoints (scan inputs from neighbouring registers) to the 15 ps margin in 863 s; no setup repair run (runs/top_port_hold.rst)

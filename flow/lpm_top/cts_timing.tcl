@@ -624,6 +624,16 @@ foreach net [$block getNets] {
 }
 puts "cts_timing: $held_nets clock nets and their buffers set dont_touch"
 
+# Port hold chains (flow/lpm_top/port_hold_chains.tcl)
+source flow/lpm_top/port_hold_chains.tcl
+set data_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] ni {clk reg_clk}} {
+        lappend data_ports $port
+    }
+}
+port_hold_chains $data_ports $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_L 20.0
+
 # Timing repair
 # As at placement, the flops go back to LVT after the first pass, and a
 # second pass without Vt swaps repairs what that costs.
