@@ -121,3 +121,8 @@ late_eco_trial_1,lpm_tile,late ECO (trial),-6.59,-12.76,,,,,,6ccf529+,the late k
 top_place_9,lpm_top,place,-5.3,-59.9,-0.1,,,,52737,c06fe44,build/lpm_top from an empty build folder on the run-time view of the placed tile of tile_build_5 (6 threads): repeats top_place_8 figure for figure
 top_cts_diag_1,lpm_top,cts trial (diagnosis),-155.5,-7763.6,-75.18,,,,,fa8c022,tree stage on a copy of top_place_9 with the tile's view after its tree in tile_build_5 (insertion 355.5 ps at WC; 4 threads) stopped before repair: register mean 634.0 ps at WC behind a root chain of 12 BUFx4; the ten worst hold paths all start at input ports (scan_in[21] -75.2 ps; key_addr bits -74.8 to -73.6 ps) with no common-path credit between the budget's reference register and the capture register (runs/top_port_hold.rst)
 top_port_hold_1,lpm_top,cts trial,-164.1,-9611.2,15.0,,,,,fa8c022+,port hold chains then hold repair on top_cts_diag_1's database before repair: 465 BUFx2 on 97 ports in 109 s took hold from -78.1 ps to -22.8 ps; hold repair then 2598 buffers on 2583 endpoints (scan inputs from neighbouring registers) to the 15 ps margin in 863 s; no setup repair run (runs/top_port_hold.rst)
+tile_build_5,lpm_tile,final,5.07,0,-1.78,0,0,,27145,c06fe44,make tile-final from an empty build folder on 8 threads with the tree stage's register moves and clock sizing and scan_en's hold timed in the flow: 1 h 7 min (detailed route 44 min 45 s: 9812/1491/1111/44/13/13/0 violations); register mean 378.4 ps after the tree (SS estimate); routed insertion 336.8 ps at WC; the flow's final report reads setup +5.07 ps and hold -1.78 ps at BC on probe_bank[6] to lane_bank[6] (runs/tile_build_5.rst)
+clock_correlation_1,lpm_tile,clock slew correlation,,,,,,,,0a072f1+,scripts/clock_slew_correlation.tcl on tile_build_5's routed tile: 597 clock nets; extracted minus placement-estimated (clock wires on M5) worst load slew: mean +0.5 ps; highest +14.5 ps (delaynet_7_clk); lowest -16.3 ps
+signoff_tile_7,lpm_tile,signoff (whole),5.07,,3.40,,0,4162.3,22524,0a072f1,-D tile_final=base (tile_build_5 before its repair stage) --record -j 6 in 17 min: 26 checks pass; slack fails only on the pending row nothing fails under (hold now +3.4 ps at FF in func and +26.6 ps at SS in shift); clocks open on clock slew 71.5 ps at TT on 6 of 3990 pins (one leaf of queue slot 3 in bank 2); IR 0.638%; power 49.98 mW; port skew 53.1 ps
+tile_eco_7,lpm_tile,repair stage (stopped),,,,,13542,,,0a072f1,first pass on tile_build_5: the flow's hold -1.78 ps at BC and one SRAM tap net at 73.1 ps sent the clean check to repair: 1 clock driver resized; 313 new or resized cells; wires of 2608 nets taken off; first iteration 13542 violations (M1 spacing 102); stopped, since signoff_tile_7 had passed hold on the database before repair
+top_cts_6,lpm_top,cts,-46.31,,14.07,,,,,ff6f7be+,make top-cts on top_place_9 with the routed views of tile_build_5 (insertion 336.8 ps at WC; 4 threads; 39 min): root chain of 11 BUFx4; register mean 608.6 ps at WC; port registers -12.8 to +15.6 ps from the mean at WC (keys, results, tile lanes and responses, register port); 486 port hold buffers on 96 ports; hold repair 2463 buffers on 2437 endpoints to +14.07 ps; setup -46.31 ps after repair, which began at -68.7 ps on 385 endpoints with scan_out[0] worst

@@ -33,7 +33,7 @@ out to every ingress slot, so the repair met them one endpoint at a time.
 
 The tree stage now puts one chain of BUFx2 beside each data port whose hold
 slack is under the margin, shared by all its loads, as long as setup keeps
-the margin too (flow/lpm_top/port_hold_chains.tcl), and the repair then
+the margin too (flow/common/port_hold_chains.tcl), and the repair then
 works on what is left. On the database before repair (top_port_hold_1):
 
 .. list-table::

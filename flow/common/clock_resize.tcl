@@ -56,3 +56,86 @@ proc clock_resize_round {block limit_ps tag} {
     }
     return $resized
 }
+
+# Worst slew at WC at a net's register clock pins, which sign-off holds to
+# its clock-slew limit. A clock buffer's input is held only to the
+# electrical limit.
+proc clock_register_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin is_register_clock]} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# Splits of wire-bound clock nets
+# A driver at the largest size whose register pins still see more than
+# limit_ps drives a net too long for any size. It gets a twin of the same
+# cell on its input net, the loads are cut in two at the median along the
+# longer side of their box, and each driver moves to the middle of its
+# half, so both halves keep the depth of the tree. Returns the new drivers.
+proc clock_split_round {block limit_ps tag} {
+    set dbu [$block getDbUnitsPerMicron]
+    set twins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set cell [[$driver getMaster] getName]
+        if {![string match BUF* $cell] || [dict exists $::clock_resize_larger $cell]} {
+            continue
+        }
+        set worst [clock_register_slew $net]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {$worst <= $limit_ps || [llength $loads] < 4} {
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set half [expr {[llength $loads] / 2}]
+        set first [lrange $loads 0 [expr {$half - 1}]]
+        set second [lrange $loads $half end]
+
+        set index 0
+        while {[$block findInst [$driver getName]_split$index] ne "NULL"} {
+            incr index
+        }
+        set name [$driver getName]_split$index
+        set twin [odb::dbInst_create $block [$driver getMaster] $name]
+        set twin_net [odb::dbNet_create $block ${name}_net]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        foreach load $second {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $twin_net
+        }
+        foreach {inst group} [list $driver $first $twin $second] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        lappend twins $twin
+        puts [format "%s: %s split, %d and %d loads, register clock slew %.1f ps at WC" $tag [$net getName] \
+            [llength $first] [llength $second] $worst]
+    }
+    return $twins
+}

@@ -39,23 +39,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] clock_resize.tcl]
 
-# Worst slew at WC at a net's register clock pins, which sign-off holds to
-# its clock-slew limit. A clock buffer's input is held only to the
-# electrical limit.
-proc eco_register_clock_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
-            continue
-        }
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {[get_property $pin is_register_clock]} {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-    }
-    return $worst
-}
-
 # A level that sets ECO_SKIP_CLEAN keeps a database with no miss as it is:
 # no setup or hold miss, no slew or capacitance violator and no register
 # clock pin that sees more than 66 ps at WC (below). Each edit costs a
@@ -73,7 +56,7 @@ if {[info exists ::env(ECO_SKIP_CLEAN)] && $::env(ECO_SKIP_CLEAN)} {
     }
     set clock_over 0
     foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [eco_register_clock_slew $net] > 66.0} {
+        if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [clock_register_slew $net] > 66.0} {
             incr clock_over
         }
     }

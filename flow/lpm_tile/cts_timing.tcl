@@ -80,17 +80,22 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # Clock drivers one size up where their loads see more than 60 ps at WC on
-# placement estimates (flow/common/clock_resize.tcl), up to three rounds. On
-# the fourth build these estimates read the clock nets' slew 0.5 ps above
-# the routed tile's extraction on average and at most 11.5 ps below it, so
-# 60 ps here keeps the routed nets under the 66 ps at WC that stands for
-# sign-off's 60 ps at TT (runs/tile_build_5.rst). The routed tile had 11
-# drivers over it, up to 153.6 ps on a trunk net (signoff_tile_6).
+# placement estimates (flow/common/clock_resize.tcl). A net that the
+# largest driver cannot bring under the limit at its register pins is split
+# in two instead: on tile_build_5 a queue slot's leaf of 15 registers over
+# 50 by 32 um kept 77.7 ps here with a BUFx16f and read 71.5 ps at TT at
+# sign-off against 60 ps (signoff_tile_7). These estimates read the clock
+# nets' slew 0.5 ps below the routed extraction on average and at most
+# 14.5 ps below it (runs/tile_build_5.rst).
 source $::env(COMMON_DIR)/clock_resize.tcl
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     set resized [clock_resize_round $block 60.0 cts_timing]
-    puts "cts_timing: round $round, [llength $resized] clock drivers resized"
+    set twins {}
     if {![llength $resized]} {
+        set twins [clock_split_round $block 60.0 cts_timing]
+    }
+    puts "cts_timing: round $round, [llength $resized] clock drivers resized, [llength $twins] nets split"
+    if {![llength $resized] && ![llength $twins]} {
         break
     }
     estimate_parasitics -placement
@@ -211,6 +216,19 @@ detailed_placement
 # before timing repair, which the clock tree step leaves to this hook.
 source $::env(TILE_SDC)
 estimate_parasitics -placement
+
+# Port hold chains (flow/common/port_hold_chains.tcl), 10 ps over the
+# repairs' margin: on tile_build_5 the lane registers' paths from the probe
+# inputs came out of the route at -1.78 ps at BC, 11.8 ps under the margin
+# that the global route's repair had left them at.
+source $::env(COMMON_DIR)/port_hold_chains.tcl
+set data_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] ne "clk"} {
+        lappend data_ports $port
+    }
+}
+port_hold_chains $data_ports [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}] BUFx2_ASAP7_75t_L 15.0
 
 repair_timing_helper
 detailed_placement

@@ -624,8 +624,8 @@ foreach net [$block getNets] {
 }
 puts "cts_timing: $held_nets clock nets and their buffers set dont_touch"
 
-# Port hold chains (flow/lpm_top/port_hold_chains.tcl)
-source flow/lpm_top/port_hold_chains.tcl
+# Port hold chains (flow/common/port_hold_chains.tcl)
+source flow/common/port_hold_chains.tcl
 set data_ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
     if {[get_full_name $port] ni {clk reg_clk}} {

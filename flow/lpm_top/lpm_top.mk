@@ -118,7 +118,7 @@ TOP_TILE_LIBS = $(addprefix $(TILE_VIEWS)/,lpm_tile_slow.lib lpm_tile_fast.lib l
 TOP_FLOORPLAN_FILES = $(TOP_CONFIG) constraints/lpm_top_func.sdc flow/common/scan.tcl flow/common/scan_enable_tree.tcl \
 	$(addprefix flow/lpm_top/,geometry.tcl outline.tcl pins.tcl scan_swap.tcl scan_enable_host.tcl macros.tcl pdn.tcl)
 TOP_PLACE_FILES = $(TOP_CONFIG) flow/common/scan.tcl flow/common/flop_vt.tcl flow/lpm_top/place_seed.tcl flow/lpm_top/global_place_post.tcl flow/lpm_top/scan_stitch.tcl flow/lpm_top/place_report.tcl flow/lpm_top/layer_rc.tcl
-TOP_CTS_FILES = $(TOP_CONFIG) flow/common/flop_vt.tcl flow/lpm_top/cts_plan.tcl flow/lpm_top/cts_timing.tcl flow/lpm_top/port_hold_chains.tcl flow/lpm_top/layer_rc.tcl $(TILE_VIEWS)/clock_insertion.txt
+TOP_CTS_FILES = $(TOP_CONFIG) flow/common/flop_vt.tcl flow/lpm_top/cts_plan.tcl flow/lpm_top/cts_timing.tcl flow/common/port_hold_chains.tcl flow/lpm_top/layer_rc.tcl $(TILE_VIEWS)/clock_insertion.txt
 TOP_ROUTE_FILES = $(TOP_CONFIG) flow/lpm_top/global_route.tcl flow/lpm_top/layer_rc.tcl
 
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) ORFS targets and settings, $(5) result

@@ -4,9 +4,9 @@
 # the timer gives no common-path credit between that pin and the register
 # that captures or launches the port's data. The 5% derates, early and late,
 # therefore take about a tenth of the insertion delay from every port path's
-# hold: scan_in[21] read -75.2 ps at WC with a register mean of 634 ps. The
-# repair fixed such paths one endpoint at a time, with thousands of buffers,
-# and stopped improving on nets that a port drives. Each port that is short
+# hold: at the top, scan_in[21] read -75.2 ps at WC with a register mean of
+# 634 ps. The repair fixed such paths one endpoint at a time, with thousands
+# of buffers, and stopped improving on nets that a port drives. Each port that is short
 # of the hold margin gets one chain of buffers beside its pin instead, shared
 # by all its loads, as long as setup keeps the margin too.
 
