@@ -44,7 +44,7 @@ endef
 $(eval $(call tile_stage,synth,,$(TILE_RTL) constraints/lpm_tile_func.sdc $(TILE_CONFIG),"DONT_USE_CELLS=$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
 $(eval $(call tile_stage,floorplan,synth,$(TILE_CONFIG) flow/common/scan.tcl flow/common/scan_enable_tree.tcl constraints/lpm_tile_func.sdc $(addprefix flow/lpm_tile/,floorplan_size.tcl floorplan_scan.tcl pins.tcl macros.tcl pdn.tcl),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-floorplan,2_floorplan.odb))
 $(eval $(call tile_stage,place,floorplan,$(TILE_CONFIG) flow/common/scan.tcl $(addprefix flow/lpm_tile/,place_scan.tcl place_report.tcl),"DONT_USE_CELLS=$(TILE_DONT_USE)" do-place,3_place.odb))
-$(eval $(call tile_stage,cts,place,$(TILE_CONFIG) constraints/lpm_tile_func.sdc flow/lpm_tile/cts_plan.tcl flow/lpm_tile/cts_timing.tcl flow/lpm_tile/clock_rehang.tcl flow/common/clock_resize.tcl flow/common/port_hold_chains.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-cts,4_cts.odb))
+$(eval $(call tile_stage,cts,place,$(TILE_CONFIG) constraints/lpm_tile_func.sdc flow/lpm_tile/cts_plan.tcl flow/lpm_tile/cts_timing.tcl flow/lpm_tile/clock_rehang.tcl flow/common/clock_resize.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-cts,4_cts.odb))
 $(eval $(call tile_stage,route,cts,$(TILE_CONFIG) flow/lpm_tile/global_route.tcl,"DONT_USE_CELLS=$(TILE_DONT_USE)" do-route,5_route.odb))
 $(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT_USE_CELLS=$(TILE_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds,6_final.gds))
 

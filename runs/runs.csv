@@ -126,3 +126,6 @@ clock_correlation_1,lpm_tile,clock slew correlation,,,,,,,,0a072f1+,scripts/cloc
 signoff_tile_7,lpm_tile,signoff (whole),5.07,,3.40,,0,4162.3,22524,0a072f1,-D tile_final=base (tile_build_5 before its repair stage) --record -j 6 in 17 min: 26 checks pass; slack fails only on the pending row nothing fails under (hold now +3.4 ps at FF in func and +26.6 ps at SS in shift); clocks open on clock slew 71.5 ps at TT on 6 of 3990 pins (one leaf of queue slot 3 in bank 2); IR 0.638%; power 49.98 mW; port skew 53.1 ps
 tile_eco_7,lpm_tile,repair stage (stopped),,,,,13542,,,0a072f1,first pass on tile_build_5: the flow's hold -1.78 ps at BC and one SRAM tap net at 73.1 ps sent the clean check to repair: 1 clock driver resized; 313 new or resized cells; wires of 2608 nets taken off; first iteration 13542 violations (M1 spacing 102); stopped, since signoff_tile_7 had passed hold on the database before repair
 top_cts_6,lpm_top,cts,-46.31,,14.07,,,,,ff6f7be+,make top-cts on top_place_9 with the routed views of tile_build_5 (insertion 336.8 ps at WC; 4 threads; 39 min): root chain of 11 BUFx4; register mean 608.6 ps at WC; port registers -12.8 to +15.6 ps from the mean at WC (keys, results, tile lanes and responses, register port); 486 port hold buffers on 96 ports; hold repair 2463 buffers on 2437 endpoints to +14.07 ps; setup -46.31 ps after repair, which began at -68.7 ps on 385 endpoints with scan_out[0] worst
+top_grt_4,lpm_top,global route (failed),,,,0,,,,cadde3a,global route of top_cts_6 (6 threads): no overflow (21.2% of resources, 927917 um); repair_design stopped with RSZ-3006 on scan_en_tree_0_101_net, whose loads include the SE pin of a clock gate that the tree stage holds dont_touch (u_search.group[1].u_group.slot[0].u_context.u_best_gate.u_icg)
+top_grt_5,lpm_top,global route,-14.45,-14.5,,0,,,,cadde3a+,as top_grt_4 with the clock gates released before the repair (flow/lpm_top/global_route.tcl): 119 buffers on 98 nets by repair_design; setup repair from 11 failing endpoints to 1, scan_out[8] at -14.45 ps; 304 hold buffers on 293 endpoints to the 15 ps margin; 15 min 43 s
+tile_build_6,lpm_tile,global route (failed),,,,4,,,,cadde3a+,make tile-final with nets split in the tree stage and hold chains at the tile's ports at 20 ps: the split took one queue-slot leaf of 15 registers to four nets (77.7 and 76.9 ps before each split at WC); the chains put 2465 BUFx2 on 427 ports; global route stopped with overflow (GRT-0116, 4 on M-layer totals) where the chains piled up at the pins

@@ -59,9 +59,11 @@ proc port_hold_chains {ports margin cell stage_delay} {
             if {$hold >= $margin} {
                 continue
             }
-            set count [expr {int(ceil(($margin - $hold) / $stage_delay))}]
-            set room [expr {int(floor(($setup - $margin) / $stage_delay))}]
-            set count [expr {min($count, max(0, $room))}]
+            # An unconstrained setup reads as a huge slack, so the count is
+            # taken in floating point before it becomes an integer.
+            set need [expr {ceil(($margin - $hold) / $stage_delay)}]
+            set room [expr {floor(($setup - $margin) / $stage_delay)}]
+            set count [expr {int(max(0.0, min($need, $room)))}]
             if {!$count} {
                 puts [format "port_hold: %s hold %.1f ps, setup %.1f ps leaves no room" $name $hold $setup]
                 continue

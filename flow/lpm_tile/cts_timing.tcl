@@ -217,19 +217,6 @@ detailed_placement
 source $::env(TILE_SDC)
 estimate_parasitics -placement
 
-# Port hold chains (flow/common/port_hold_chains.tcl), 10 ps over the
-# repairs' margin: on tile_build_5 the lane registers' paths from the probe
-# inputs came out of the route at -1.78 ps at BC, 11.8 ps under the margin
-# that the global route's repair had left them at.
-source $::env(COMMON_DIR)/port_hold_chains.tcl
-set data_ports {}
-foreach port [concat [all_inputs] [all_outputs]] {
-    if {[get_full_name $port] ne "clk"} {
-        lappend data_ports $port
-    }
-}
-port_hold_chains $data_ports [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}] BUFx2_ASAP7_75t_L 15.0
-
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -18,3 +18,14 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 # which can resolve them, rather than stopping the flow; the congestion map
 # of the stage shows them.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+
+# Clock gates released
+# The tree stage holds every clock driver, the gates too, but a gate's SE
+# pin sits on the scan enable tree, and the repair here stops with RSZ-3006
+# when it buffers a scan enable net that reaches a held gate (top_grt_4).
+# The gates' own clock nets stay held.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
