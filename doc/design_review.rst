@@ -367,3 +367,16 @@ minutes on 8 threads, however few nets it routes (runs/tile_eco_4.rst).
 Timing repair swaps scan flops to SLVT although the dont-use list names
 them, so every repair is followed by a swap back and a second pass without
 Vt swaps (runs/top_place_seed.rst).
+
+Two more were found in the top's third build. The port budgets count from
+a reference register at the mean clock arrival, and the timer gives that
+register's clock path no common-path credit against the register that
+captures the port's data. The 5% derates therefore take about a tenth of
+the insertion delay from the hold of every port path with a zero minimum
+delay, 75 ps at the top's 634 ps insertion. The tree stage now puts a chain
+of buffers at each such port instead of leaving thousands of endpoints to
+the repair (runs/top_port_hold.rst). The scan outputs carry the key
+inputs' budget in func, 500 ps at the top, while the tile reserves 600 ps
+outside its own scan outputs, so the two budgets leave the top's wires from
+a tile's scan output to the south edge almost nothing of the cycle.
+scan_out[8] missed by 14.45 ps at the top's global route (top_grt_5).

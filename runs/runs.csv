@@ -128,4 +128,8 @@ tile_eco_7,lpm_tile,repair stage (stopped),,,,,13542,,,0a072f1,first pass on til
 top_cts_6,lpm_top,cts,-46.31,,14.07,,,,,ff6f7be+,make top-cts on top_place_9 with the routed views of tile_build_5 (insertion 336.8 ps at WC; 4 threads; 39 min): root chain of 11 BUFx4; register mean 608.6 ps at WC; port registers -12.8 to +15.6 ps from the mean at WC (keys, results, tile lanes and responses, register port); 486 port hold buffers on 96 ports; hold repair 2463 buffers on 2437 endpoints to +14.07 ps; setup -46.31 ps after repair, which began at -68.7 ps on 385 endpoints with scan_out[0] worst
 top_grt_4,lpm_top,global route (failed),,,,0,,,,cadde3a,global route of top_cts_6 (6 threads): no overflow (21.2% of resources, 927917 um); repair_design stopped with RSZ-3006 on scan_en_tree_0_101_net, whose loads include the SE pin of a clock gate that the tree stage holds dont_touch (u_search.group[1].u_group.slot[0].u_context.u_best_gate.u_icg)
 top_grt_5,lpm_top,global route,-14.45,-14.5,,0,,,,cadde3a+,as top_grt_4 with the clock gates released before the repair (flow/lpm_top/global_route.tcl): 119 buffers on 98 nets by repair_design; setup repair from 11 failing endpoints to 1, scan_out[8] at -14.45 ps; 304 hold buffers on 293 endpoints to the 15 ps margin; 15 min 43 s
-tile_build_6,lpm_tile,global route (failed),,,,4,,,,cadde3a+,make tile-final with nets split in the tree stage and hold chains at the tile's ports at 20 ps: the split took one queue-slot leaf of 15 registers to four nets (77.7 and 76.9 ps before each split at WC); the chains put 2465 BUFx2 on 427 ports; global route stopped with overflow (GRT-0116, 4 on M-layer totals) where the chains piled up at the pins
+tile_build_6,lpm_tile,global route (failed),,,,4,,,,cadde3a+,make tile-final with nets split in the tree stage and hold chains at the tile's ports at 20 ps: the split took one queue-slot leaf of 15 registers to four nets (77.7 and 76.9 ps before each split at WC); the chains put 2465 BUFx2 on 427 ports; global route stopped with congestion (GRT-0116, total overflow 4) around the pins, where the chains piled up
+tile_build_7,lpm_tile,final,-5.00,,-0.32,0,0,,,0204f2a,make tile-final from the tree stage with the hold margin at 15 ps and nets split (no port chains): tree stage 3990 hold buffers on 1550 endpoints; global route without overflow; detailed route 47 min 12 s (10592/1703/1448/54/20/16/16/0); the repair stage's reading of the routed tile: setup -5.00 ps and hold -0.32 ps with slew or capacitance violators, so the margin cost setup; its repair was stopped and the tile built again at 10 ps (runs/tile_build_6.rst)
+targets_3,design,targets,,,,,,,,0204f2a+,make targets TARGETS_STAGE=4_cts on the routed tile of tile_build_5 and the top's tree of top_cts_6: TARGETS PASS; port registers across the levels within 24.8 ps (lanes) and 23.7 ps (responses) of their common mean at WC and 24.2 and 23.5 ps at BC (59.6 and 74.5 ps in targets_2); SLVT 0.84% tile, 2.42% top, 1.40% design; outline, notch, tile placements and channels pass
+tile_build_8,lpm_tile,final,25.35,0,,0,0,,27175,17b0175,make tile-final from synthesis (the hold margin back at 10 ps) on 8 threads with the clock nets split: 46 min; tree stage 3161 hold buffers on 1014 endpoints; the queue-slot leaf split twice into four nets; detailed route 29 min 6 s (9922 first iteration, 0 last); the flow's final report: setup +25.35 ps (runs/tile_build_6.rst)
+signoff_tile_8,lpm_tile,signoff (whole),25.3,,-0.38,,0,4165.1,22524,17b0175,-D tile_final=base (tile_build_8 before its repair stage) --record -j 7 in 18 min: SIGNOFF FAIL, 25 checks pass; clock slew 56.7 ps at TT (met; the pending row nothing fails under is removed); hold -0.38 ps at FF on 2 endpoints (open under its row); data slew 325.9 and 321.5 ps at SS on 2 pins against 320 (new row); setup +25.3 ps; shift hold +26.6 ps; IR 0.61%; power 49.98 mW; DRC 0

@@ -4,9 +4,9 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 ![Routed lpm_tile: SRAM macros grey, flops blue, other cells green](doc/img/lpm_tile_final.png)
 
-The picture is the routed tile before its repair stage, drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the bank channels, and the pins in the southeast. It was drawn from the third build (tile_drt_7), and the fourth build, made again from an empty build folder, repeats that build figure for figure (tile_build_4). doc/img/lpm_top_place.png shows the top level placed on the tile's views in its latest build (top_place_8), and doc/img/lpm_top_congestion.png the second build's global-route congestion map (runs/top_route_1.rst).
+The picture is the routed tile of its eighth build (tile_build_8), drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the top level placed on the tile's views (top_place_8, which top_place_9 repeats), and doc/img/lpm_top_congestion.png the second build's global-route congestion map (runs/top_route_1.rst).
 
-The design is not signed off. The tile's whole sign-off run, before its repair stage, fails only on hold and clock slew (signoff_tile_6). Its repair stage stalled twice in detailed routing on this build and was stopped a third time with 103 M1 spacing violations left (runs/tile_eco_4.rst), so signoff_tile_6's misses stand for the tile. The top is placed on the tile's views with its search registers in the middle of the top cell (runs/top_place_seed.rst) and has not been routed again since its second build, whose misses stand in signoff/pending.
+The design is not signed off. The tile's eighth build, before its repair stage, fails sign-off only on hold by 0.38 ps on 2 endpoints at FF and on data slew at 2 pins (325.9 ps against 320 ps), after this round of builds closed its clock slew and the scan enable's hold (signoff_tile_8, runs/tile_build_6.rst). The repair stage that should take such last misses does not converge in its detailed route (runs/tile_eco_4.rst). The top was built again through detailed routing on the routed views of the tile's fifth build, with no routing violation (top_drt_5), but has had no sign-off run since its second build, whose misses stand in signoff/pending.
 
 ## RTL freeze
 
@@ -14,30 +14,30 @@ The RTL is frozen at commit 932ac6f, with the last changes that review cases cal
 
 ## Targets
 
-Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The figures of the tile's third build come from the flow of commit 63b519c and the RTL of commit 932ac6f with the queue check's change of accfb23, under which the tile's netlist lost the check's logic (22,532 cells against 22,390); the top's routed figures come from its second build, of the frozen RTL, and its placed figures from its latest placement (top_place_8). runs/runs.csv gives the commit of each run, and the README's figures stand as of commit 5c9ece3.
+Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The tile's figures come from its eighth build (tile_build_8, flow of commit 17b0175) and the fifth (tile_build_5), of the RTL of commit 932ac6f with the queue check's change of accfb23. The top's sign-off figures come from its second build, and its tree, global-route and detailed-route figures from its third build (top_cts_6, top_grt_5, top_drt_5) on the routed views of tile_build_5. runs/runs.csv gives the commit of each run, and the README's figures stand as of commit 17b0175.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk`, tile | 1.0 GHz | third build, routed, before its repair stage (the fourth build repeats it, tile_build_4): setup WNS +17.4 ps (met); hold -0.9 ps at FF on 1 endpoint in func and -38.1 ps at SS on 11 endpoints in shift, scan_en to scan flops (miss). Second build after its repair stage's first pass: setup -3.4 ps, hold -50.7 ps at FF on 27 endpoints | `signoff run signoff/lpm_tile.toml -D tile_final=build/lpm_tile/results/asap7/lpm_tile/base` (signoff_tile_6), signoff_tile_5; runs/tile_cts_balance.rst |
-| core clock `clk`, top | 1.0 GHz | second build, routed: setup WNS -85.9 ps, 531 of 22,726 endpoints miss; hold -4.4 ps at FF on 2 endpoints (miss). Flat, both levels routed: setup -45.6 ps top to tiles, -28.8 ps tiles to top; hold -15.8 ps tiles to top. Latest build, placed with the search registers seeded (estimates, ideal clocks): setup -5.3 ps, TNS -59.9 ps (-22.7 ps and -369.5 ps without the seed) | `signoff run signoff/lpm_top.toml` (signoff_top_3); `make flat-timing` (flat_timing_2); top_place_8, top_noseed_2 |
-| register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_place_8, top_cts_5 |
-| scan shift | 100 MHz | shift now times scan_en itself. Tile, third build: setup met; hold -38.1 ps at SS from scan_en (miss). Top, second build (hand-off check): setup -565.45 ps at SS from scan_en into the reg_clk chain (miss). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, about 600 ps later, so no layout meets it (signoff/pending). Scan flush: SCAN PASS on the routed top's 24 chains, 43,539 bits compared | signoff_tile_6, handoff_top_1; `make scan-shift` (scan_shift_top_3) |
+| core clock `clk`, tile | 1.0 GHz | eighth build, routed, before its repair stage: setup WNS +25.3 ps (met); hold -0.38 ps at FF on 2 endpoints, a queue slot register to an SRAM's read context (miss). Fifth build: setup +5.1 ps, hold +3.4 ps (met) | `signoff run signoff/lpm_tile.toml -D tile_final=build/lpm_tile/results/asap7/lpm_tile/base` (signoff_tile_8, signoff_tile_7); runs/tile_build_6.rst |
+| core clock `clk`, top | 1.0 GHz | second build, routed: setup WNS -85.9 ps, 531 of 22,726 endpoints miss; hold -4.4 ps at FF on 2 endpoints (miss). Third build on global-route estimates after repair: setup -14.45 ps on 1 endpoint (scan_out[8], a tile's scan output against the 500 ps output budget), hold to the 15 ps margin; routed with no violation, not yet extracted. Flat, second build: setup -45.6 ps top to tiles, -28.8 ps tiles to top; hold -15.8 ps tiles to top | `signoff run signoff/lpm_top.toml` (signoff_top_3); top_grt_5, top_drt_5; `make flat-timing` (flat_timing_2) |
+| register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_cts_6, top_grt_5 |
+| scan shift | 100 MHz | shift times scan_en itself. Tile, eighth build: setup met, hold +26.6 ps at SS (-38.1 ps in the fourth build, before the flow timed scan_en's hold). Top, second build (hand-off check): setup -565.45 ps at SS from scan_en into the reg_clk chain (miss). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, about 600 ps later, so no layout meets it (signoff/pending). Scan flush: SCAN PASS on the routed top's 24 chains, 43,539 bits compared | signoff_tile_8, handoff_top_1; `make scan-shift` (scan_shift_top_3) |
 | key input and result output delay | 400 ps and 500 ps | set against the mean clock arrival; in the top's sign-off slack | signoff_top_1 |
 | register-port delay, each way | 1.8 ns | as above | |
 | throughput | at most 2.0 cycles per lookup | 1.651 | bench `+test=workload` (signoff_tile_1 and `make ci`) |
 | latency without contention | at most 55 cycles | 54 | bench `+test=latency` |
 | standard cells at synthesis | about 138,000 (4 x 22,000 + 50,000; the top corrected from the estimate of 18,000 in the specification's size section) | 140,318 (4 x 22,532 + 50,190); the top's latest synthesis 49,847 with 10,154 flip-flops | tile_synth_9, top_synth_3, top_synth_4; by unit: top_synth_units_1, tile_synth_units_1 |
-| SLVT cells | at most 25% | tile 0.95% of 27,439 routed; top 1.41% of 51,861 placed; 1.37% of 169,096 over the design with the top's tree | `make targets` (targets_1, targets_2) |
+| SLVT cells | at most 25% | tile 0.84% of 27,145 routed (fifth build); top 2.42% after its tree; 1.40% over the design | `make targets` (targets_3) |
 | tile starting utilization | 54% | 54.0% | `make tile-check` |
 | channels between tiles | at most 12 um | 11.976 um west, 11.964 um north | `make targets` (targets_1) |
 | outline | 2.5 to 1, northeast notch a third by a half | 695.25 x 278.10 um, 2.500 to 1, notch 231.75 x 139.05 um | doc/outline.rst, targets_1 |
 | channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% by track count; global-route congestion map: mean 48.7%, 42.2% and 49.2%, no overflow in the channels | `make top-channels` on top_place_4; `make top-congestion CONGESTION_ROUNDS=5` on top_cts_5 (top_grt_map_1) |
-| tile clock insertion and skew | (own figure) | third build: SRAM clock pins -41.1 to +4.9 ps from the register mean of 346.8 ps after the tree (estimates at SS; +35.5 to +60.3 ps in the second build); clock slew 97.3 ps at TT on 24 pins against 60 ps (miss; 162.1 ps on 5 pins in the second build). Second build, routed: 288.8 ps insertion at WC to the register mean | tile_cts_7, signoff_tile_6, tile_abstract_2 |
-| top tile-clock lead | tile pins early by the tile's insertion delay | 296.6 to 314.0 ps early at WC against 302.4 ps; top register mean 588.4 ps at WC (741.2 ps in the first build) | top_cts_5, runs/top_cts_plan.rst |
-| port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 59.6 ps and response registers within 74.5 ps of their common mean at WC (miss) | `make targets` on the top's tree (targets_2) |
-| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile, third build: VDD 0.65%, VSS 0.55%, 49.95 mW on the workload (0.38% and 0.42% in the second build, before the rails' cuts were spaced to 0.54 um). Top as built: VDD 8.61% at u_tile_2, VSS 7.11% at u_tile_3 (miss), 236.4 mW. Top with the new grid on a copy of the routed top, not routed again (estimate): VDD 1.02%, VSS 1.20% | signoff_tile_6, signoff_top_6, top_grid_1 (runs/top_grid_1.rst) |
+| tile clock insertion and skew | (own figure) | eighth build: SRAM clock pins -1.1 to +19.7 ps from the register mean of 378.5 ps after the tree (estimates at SS); routed, 337.0 ps insertion and 83.4 ps skew at WC; clock slew 56.7 ps at TT against 60 ps (met; 71.5 ps on 6 pins in the fifth build, 97.3 ps on 24 in the fourth) | tile_build_8, signoff_tile_8, signoff_tile_7 |
+| top tile-clock lead | tile pins early by the tile's insertion delay | third build's tree on the routed tile's 336.8 ps: tile pins 332.0 to 338.9 ps before the register mean of 608.6 ps at WC, behind a root chain of 11 BUFx4 | top_cts_6 (4_top_clock_plan.rpt), runs/top_cts_plan.rst |
+| port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 24.8 ps and response registers within 23.7 ps of their common mean at WC (met; 59.6 and 74.5 ps in targets_2) | `make targets` on the top's tree and the fifth build's routed tile (targets_3) |
+| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile, eighth build: 0.61%, 49.98 mW on the workload (third build: VDD 0.65%, VSS 0.55%) (0.38% and 0.42% in the second build, before the rails' cuts were spaced to 0.54 um). Top as built: VDD 8.61% at u_tile_2, VSS 7.11% at u_tile_3 (miss), 236.4 mW. Top with the new grid on a copy of the routed top, not routed again (estimate): VDD 1.02%, VSS 1.20% | signoff_tile_8, signoff_tile_6, signoff_top_6, top_grid_1 (runs/top_grid_1.rst) |
 | ECO for the kit's late release | no banned cell, 90% of cells in place, every target met | not run on a signed-off database. The tile's ECO stage (`make late-eco-tile`), its own checks with their bad-input cases and its sign-off configuration (signoff/lpm_tile_eco.toml) are written and were tried on a copy of the third build with banned cells seeded (late_eco_trial_1). The late kit's run-time copy is built (`make late-kit`); on the late rules, setup falls by 31 ps at each level (tile -34.5 ps, top -116.0 ps); banned instances: tile 0, top 69 SLVT scan flops put there by a repair's Vt swap, which the flow now undoes after every repair | late_kit_1, late_kit_count_1, late_margin_tile_1, late_margin_top_1 (runs/late_kit_margin.rst) |
-| sign-off | SIGNOFF PASS at every level | not signed off. Tile, third build before its repair stage (the fourth build's database is the same): SIGNOFF FAIL, 25 checks pass (routing, DRC, LVS, equiv, rtl, bench, gatesim, coverage, mutants, power, IR and the rest); fails on hold (scan_en in shift, and 0.9 ps in func) and clock slew; the two pending rows nothing failed under are removed. Top, second build: SIGNOFF FAIL in its first whole run; gatesim has since passed (signoff_top_8) | signoff_tile_6, signoff_top_3; runs/top_signoff_1.rst |
+| sign-off | SIGNOFF PASS at every level | not signed off. Tile, eighth build before its repair stage: SIGNOFF FAIL, 25 checks pass (routing, DRC, LVS, equiv, rtl, bench, gatesim, coverage, mutants, power, IR, sdc, constrained and the rest); open on hold (-0.38 ps on 2 endpoints), failed on data slew (2 pins) and on the clock-slew row that nothing fails under any more, which is removed. Top, second build: SIGNOFF FAIL in its first whole run; gatesim has since passed (signoff_top_8) | signoff_tile_8, signoff_top_3; runs/tile_build_6.rst, runs/top_signoff_1.rst |
 
 `QUEUE_DEPTH` is 8, the depth whose tile comes nearest 22,000 cells (10,893 at 2, 14,823 at 4, 22,390 at 8; runs/tile_synthesis_depth.rst). The cycle model set 8 lookup contexts per lane group (doc/model.rst). The top's 50,190 cells are 2.8 times the first estimate of 18,000; the specification's size section gives the count by unit and the reason, and plans the top at 50,000.
 
@@ -47,20 +47,21 @@ Closed:
 
 - the specification, interface, design review (R1 to R16), outline and integration notes in doc/, and the reference models (`make model`);
 - the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs); coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile; the mutant check catches 27 of 30 and 17 of 20 at the top (mutants_top_2) and 30 of 30 and 20 of 20 in the tile, and the six top survivors are listed in doc/design_review.rst with the reason each cannot be seen at the top's ports;
-- the tile to GDS from an empty build folder in 1 h 50 min on 8 threads, repeating the third build figure for figure (tile_build_4), and a whole `signoff run` on that database before its repair stage (signoff_tile_6): routing, DRC and LVS clean, setup met at +17.4 ps, IR drop 0.65% and 0.55%, power 49.95 mW;
+- the tile to GDS from an empty build folder in 46 min to 1 h 7 min on 8 threads (detailed route 29 to 45 min, down from 1 h 22 min), with the registers that the tree builder hangs on trunk nets moved to leaves, clock drivers sized up and wire-bound clock nets split in the tree stage, and scan_en's hold timed in the flow: clock slew 56.7 ps at TT (met), hold in shift +26.6 ps, setup +25.3 ps, routing, DRC and LVS clean, IR drop 0.61%, power 49.98 mW (tile_build_8, signoff_tile_8; runs/tile_build_5.rst, runs/tile_build_6.rst);
 - the top's second build to GDS with the repaired tile merged (top_final_2, top_gds_3) and its first whole `signoff run` (signoff_top_3), and its gate-level simulation with the tile's queue check waiting for the first reset (signoff_top_8);
 - the top's placement with the search's 786 arbiter, lane and response registers held in the middle of the top cell during global placement, a slew limit on the tile pins so that repair buffers the long nets into the tiles, and a second repair pass after the flops go back to LVT (runs/top_place_seed.rst; top_place_8);
-- the own checks: four-state reset simulation, the scan flush (24 chains of the routed top, scan_shift_top_3), channel track loads, floorplan and placement checks, the targets check, the flat timing script and the repair stage's reading of its own report, each seen to fail on a bad input in tests/cases/;
+- the own checks: four-state reset simulation, the scan flush (24 chains of the routed top, scan_shift_top_3), channel track loads, floorplan and placement checks, the targets check, the flat timing script and the repair stage's reading of its own report, each seen to fail on a bad input in tests/cases/; the targets check passes on the top's new tree with the port registers of both levels within 24.8 ps of their common mean (targets_3);
 - the outline, fixed at RTL freeze in both flows, which stop when the outline they compute differs from it;
-- the late kit's run-time copy (`make late-kit`, its bad-input case in tests/cases/late_kit_bad) and the frozen design's measured cost on it (runs/late_kit_margin.rst).
+- the late kit's run-time copy (`make late-kit`, its bad-input case in tests/cases/late_kit_bad) and the frozen design's measured cost on it (runs/late_kit_margin.rst);
+- the top's tree stage with a hold chain at each data port short of the margin, since the port budgets' reference register gets no common-path credit (runs/top_port_hold.rst), which took the tree-stage hold repair from a stall at -49.95 ps to the 15 ps margin in 14 minutes; the top's third build through its tree, global route and detailed route on the routed views of the tile's fifth build: register mean 608.6 ps at WC, setup -14.45 ps on one endpoint after the global route's repair, no overflow, and 0 routing violations after 2 h 7 min on 6 threads (top_cts_6, top_grt_5, top_drt_5).
 
 Open, each with its figure in signoff/pending or above:
 
-- The tile's repair stage. On the fourth build its detailed route stalled at 323 violations (M1 and M2 spacing), then read 3,379 after its first iteration with the cell padding set; the third attempt also routes again the nets of each changed cell's neighbours (runs/tile_eco_4.rst). Its first three iterations read 11,608, 927 and 635 violations, 103 of them M1 spacing that stayed the same from the second iteration on, and the route was stopped (tile_eco_6). The stage has not finished on this build, so signoff_tile_6's hold misses (-0.9 ps in func, -38.1 ps in shift from scan_en) and its clock slew (97.3 ps at TT) stand, and the tile's views and the top's tree wait for it. The cause of the M1 violations is not found yet.
-- The top is to be built through its tree and route on the tile's final views. A tree-stage trial on the latest placement with the tile's view after its tree (367.7 ps insertion against the routed tile's 288.8 ps), not kept, read a register mean of 634.0 ps at WC, setup -110.1 ps after repair on the tile scan outputs to the south edge, and a hold repair that stopped improving at -49.95 ps on the ingress slots' scan inputs after 2,251 buffers (top_cts_trial_4). Until the top is routed again, signoff_top_3's misses stand: setup -85.9 ps on 531 endpoints, hold -4.4 ps, slew on 733 pins and capacitance on 35, clock slew 234.0 ps at TT, the LVS short and the macro check from routing on an older tile view, the RTL comparison (runs/top_rtl_check.rst), IR drop 8.61% and 7.11% (1.02% and 1.20% estimated with the new grid, top_grid_1), and DRC with no verdict.
+- The tile: hold -0.38 ps at FF on 2 endpoints and data slew 325.9 ps at SS on 2 pins (signoff_tile_8). The fifth build met hold (+3.4 ps) but missed clock slew on 6 pins (signoff_tile_7), and a wider hold margin cost 10 ps of setup (tile_build_7). The repair stage, which exists for such last misses, does not converge in its detailed route: 323 violations left on the fourth build, 103 to 120 M1 spacing violations that stay from one iteration to the next, 13,542 after the first iteration on the fifth (tile_eco_4 to tile_eco_7, runs/tile_eco_4.rst). The cause of the M1 violations is not found yet, and the tile's views for the top are therefore written from the routed tile before its repair stage.
+- The top's third build has not been extracted or signed off. Until it is, signoff_top_3's misses stand: setup -85.9 ps on 531 endpoints, hold -4.4 ps, slew on 733 pins and capacitance on 35, clock slew 234.0 ps at TT, the LVS short and the macro check from routing on an older tile view, the RTL comparison (runs/top_rtl_check.rst), IR drop 8.61% and 7.11% (1.02% and 1.20% estimated with the new grid, top_grid_1), and DRC with no verdict. The scan outputs carry the key inputs' 500 ps budget in func while the tile reserves 600 ps outside its own, which leaves the top's wires from a tile's scan output to the south edge almost nothing (doc/design_review.rst).
 - The top's shift mode misses setup on scan_en's paths into the reg_clk chain by 565.45 ps (handoff_top_1). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, so no layout meets it. Timing that branch against reg_clk fails sign-off's constrained check (top_early_3). A reg_clk register that retimes scan_en for that chain is left to try.
-- Flat timing fails (flat_timing_2), and the port registers of both levels lie 59.6 and 74.5 ps from their common mean against 30 ps (targets_2). Both wait for the top's next tree.
-- The ECO for the kit's late release has not run on a signed-off database, and the top's ECO stage and its sign-off configuration are not written. The hand-off views are built by `make handoff` and were checked on the second build (handoff_tile_1, handoff_top_1).
+- Flat timing fails on the second build (flat_timing_2); it has not run on the third.
+- The ECO for the kit's late release has not run on a signed-off database. Both levels' ECO stages, their checks with bad-input cases and their sign-off configurations (signoff/lpm_tile_eco.toml, signoff/lpm_top_eco.toml) are written; the top's stage has run only on a small made-up database. The hand-off views are built by `make handoff` and were checked on the second build (handoff_tile_1, handoff_top_1).
 
 ## Tools
 
@@ -87,6 +88,7 @@ The project builds from its own checkout with the installed tools, which are req
 | `make late-kit`, `make late-kit-case` | the late kit's run-time copy in build/late_kit, and the script's bad-input case |
 | `make late-kit-count late-kit-margin-tile late-kit-margin-top` | banned instances and slack on the late rules, on copies of the routed levels |
 | `make late-eco-tile`, `make late-eco-checks`, `make late-eco-cases` | the late kit's ECO on the frozen tile (FLOW_VARIANT late), its own checks (no banned instance, 90% of cells in place, SLVT share), and each check on its bad input |
+| `make late-eco-tile-abstract`, `make late-eco-top`, `make late-eco-top-checks`, `make late-eco-top-cases` | the late tile's views, the late kit's ECO on the frozen top (written, not yet run on the design), and the top's ECO checks with their bad-input cases |
 | `make top-synth-units tile-synth-units` | cells by unit, from each level's synthesis with its hierarchy kept |
 | `make handoff`, `make handoff-cases` | the hand-off views of both levels in build/handoff, each SDC read back alone; the check's bad-input cases |
 
