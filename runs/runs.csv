@@ -133,3 +133,5 @@ tile_build_7,lpm_tile,final,-5.00,,-0.32,0,0,,,0204f2a,make tile-final from the 
 targets_3,design,targets,,,,,,,,0204f2a+,make targets TARGETS_STAGE=4_cts on the routed tile of tile_build_5 and the top's tree of top_cts_6: TARGETS PASS; port registers across the levels within 24.8 ps (lanes) and 23.7 ps (responses) of their common mean at WC and 24.2 and 23.5 ps at BC (59.6 and 74.5 ps in targets_2); SLVT 0.84% tile, 2.42% top, 1.40% design; outline, notch, tile placements and channels pass
 tile_build_8,lpm_tile,final,25.35,0,,0,0,,27175,17b0175,make tile-final from synthesis (the hold margin back at 10 ps) on 8 threads with the clock nets split: 46 min; tree stage 3161 hold buffers on 1014 endpoints; the queue-slot leaf split twice into four nets; detailed route 29 min 6 s (9922 first iteration, 0 last); the flow's final report: setup +25.35 ps (runs/tile_build_6.rst)
 signoff_tile_8,lpm_tile,signoff (whole),25.3,,-0.38,,0,4165.1,22524,17b0175,-D tile_final=base (tile_build_8 before its repair stage) --record -j 7 in 18 min: SIGNOFF FAIL, 25 checks pass; clock slew 56.7 ps at TT (met; the pending row nothing fails under is removed); hold -0.38 ps at FF on 2 endpoints (open under its row); data slew 325.9 and 321.5 ps at SS on 2 pins against 320 (new row); setup +25.3 ps; shift hold +26.6 ps; IR 0.61%; power 49.98 mW; DRC 0
+top_drt_5,lpm_top,detailed route,,,,,0,,,0204f2a,detailed route of top_grt_5 on 6 threads beside the tile's builds: 27446 violations after the first iteration, 6313 after the second, 4939 after the third, 0 at the end; 2 h 6 min 58 s; 809498 um of wire and 795190 vias; peak 29.2 GB
+top_ext_1,lpm_top,extracted timing (flow),-31.97,-51.0,7.04,,,,,0204f2a,fill and the final stage of the flow on top_drt_5 (OpenRCX with the kit's rules; 6_report 5 min) then the committed func constraints on that extraction at the flow's corners: setup -31.97 ps at scan_out[8] and 4 register endpoints from -15.76 to -0.50 ps (TNS -51.0 ps); hold +7.04 ps; 202 slew violators at SS: the 33 reg_rdata and reg_ack outputs up to 872.7 ps and 169 other pins up to 403.7 ps; not a sign-off run

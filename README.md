@@ -19,7 +19,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock `clk`, tile | 1.0 GHz | eighth build, routed, before its repair stage: setup WNS +25.3 ps (met); hold -0.38 ps at FF on 2 endpoints, a queue slot register to an SRAM's read context (miss). Fifth build: setup +5.1 ps, hold +3.4 ps (met) | `signoff run signoff/lpm_tile.toml -D tile_final=build/lpm_tile/results/asap7/lpm_tile/base` (signoff_tile_8, signoff_tile_7); runs/tile_build_6.rst |
-| core clock `clk`, top | 1.0 GHz | second build, routed: setup WNS -85.9 ps, 531 of 22,726 endpoints miss; hold -4.4 ps at FF on 2 endpoints (miss). Third build on global-route estimates after repair: setup -14.45 ps on 1 endpoint (scan_out[8], a tile's scan output against the 500 ps output budget), hold to the 15 ps margin; routed with no violation, not yet extracted. Flat, second build: setup -45.6 ps top to tiles, -28.8 ps tiles to top; hold -15.8 ps tiles to top | `signoff run signoff/lpm_top.toml` (signoff_top_3); top_grt_5, top_drt_5; `make flat-timing` (flat_timing_2) |
+| core clock `clk`, top | 1.0 GHz | second build, routed: setup WNS -85.9 ps, 531 of 22,726 endpoints miss; hold -4.4 ps at FF on 2 endpoints (miss). Third build on global-route estimates after repair: setup -14.45 ps on 1 endpoint (scan_out[8], a tile's scan output against the 500 ps output budget), hold to the 15 ps margin; routed with no violation and extracted by the flow (not sign-off): setup -31.97 ps at scan_out[8] and 4 register endpoints down to -15.8 ps, TNS -51.0 ps, hold +7.04 ps, 202 slew violators at SS, the worst the 33 register-port outputs (up to 872.7 ps). Flat, second build: setup -45.6 ps top to tiles, -28.8 ps tiles to top; hold -15.8 ps tiles to top | `signoff run signoff/lpm_top.toml` (signoff_top_3); top_grt_5, top_drt_5, top_ext_1; `make flat-timing` (flat_timing_2) |
 | register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_cts_6, top_grt_5 |
 | scan shift | 100 MHz | shift times scan_en itself. Tile, eighth build: setup met, hold +26.6 ps at SS (-38.1 ps in the fourth build, before the flow timed scan_en's hold). Top, second build (hand-off check): setup -565.45 ps at SS from scan_en into the reg_clk chain (miss). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, about 600 ps later, so no layout meets it (signoff/pending). Scan flush: SCAN PASS on the routed top's 24 chains, 43,539 bits compared | signoff_tile_8, handoff_top_1; `make scan-shift` (scan_shift_top_3) |
 | key input and result output delay | 400 ps and 500 ps | set against the mean clock arrival; in the top's sign-off slack | signoff_top_1 |
@@ -58,7 +58,7 @@ Closed:
 Open, each with its figure in signoff/pending or above:
 
 - The tile: hold -0.38 ps at FF on 2 endpoints and data slew 325.9 ps at SS on 2 pins (signoff_tile_8). The fifth build met hold (+3.4 ps) but missed clock slew on 6 pins (signoff_tile_7), and a wider hold margin cost 10 ps of setup (tile_build_7). The repair stage, which exists for such last misses, does not converge in its detailed route: 323 violations left on the fourth build, 103 to 120 M1 spacing violations that stay from one iteration to the next, 13,542 after the first iteration on the fifth (tile_eco_4 to tile_eco_7, runs/tile_eco_4.rst). The cause of the M1 violations is not found yet, and the tile's views for the top are therefore written from the routed tile before its repair stage.
-- The top's third build has not been extracted or signed off. Until it is, signoff_top_3's misses stand: setup -85.9 ps on 531 endpoints, hold -4.4 ps, slew on 733 pins and capacitance on 35, clock slew 234.0 ps at TT, the LVS short and the macro check from routing on an older tile view, the RTL comparison (runs/top_rtl_check.rst), IR drop 8.61% and 7.11% (1.02% and 1.20% estimated with the new grid, top_grid_1), and DRC with no verdict. The scan outputs carry the key inputs' 500 ps budget in func while the tile reserves 600 ps outside its own, which leaves the top's wires from a tile's scan output to the south edge almost nothing (doc/design_review.rst).
+- The top's third build has been extracted only by the flow (top_ext_1: setup -31.97 ps, hold +7.04 ps, 202 slew violators, the register-port outputs worst at 872.7 ps, whose port buffers were placed up to 256 um from their pins) and has no sign-off run. Until it is, signoff_top_3's misses stand: setup -85.9 ps on 531 endpoints, hold -4.4 ps, slew on 733 pins and capacitance on 35, clock slew 234.0 ps at TT, the LVS short and the macro check from routing on an older tile view, the RTL comparison (runs/top_rtl_check.rst), IR drop 8.61% and 7.11% (1.02% and 1.20% estimated with the new grid, top_grid_1), and DRC with no verdict. The scan outputs carry the key inputs' 500 ps budget in func while the tile reserves 600 ps outside its own, which leaves the top's wires from a tile's scan output to the south edge almost nothing (doc/design_review.rst).
 - The top's shift mode misses setup on scan_en's paths into the reg_clk chain by 565.45 ps (handoff_top_1). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, so no layout meets it. Timing that branch against reg_clk fails sign-off's constrained check (top_early_3). A reg_clk register that retimes scan_en for that chain is left to try.
 - Flat timing fails on the second build (flat_timing_2); it has not run on the third.
 - The ECO for the kit's late release has not run on a signed-off database. Both levels' ECO stages, their checks with bad-input cases and their sign-off configurations (signoff/lpm_tile_eco.toml, signoff/lpm_top_eco.toml) are written; the top's stage has run only on a small made-up database. The hand-off views are built by `make handoff` and were checked on the second build (handoff_tile_1, handoff_top_1).
