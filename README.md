@@ -14,7 +14,7 @@ The RTL is frozen at commit 932ac6f, with the last changes that review cases cal
 
 ## Targets
 
-Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The tile's figures come from its eighth build (tile_build_8, flow of commit 17b0175) and the fifth (tile_build_5), of the RTL of commit 932ac6f with the queue check's change of accfb23. The top's sign-off figures come from its second build, and its tree, global-route and detailed-route figures from its third build (top_cts_6, top_grt_5, top_drt_5) on the routed views of tile_build_5. runs/runs.csv gives the commit of each run, and the README's figures stand as of commit 17b0175.
+Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The tile's figures come from its eighth build (tile_build_8, flow of commit 17b0175) and the fifth (tile_build_5), of the RTL of commit 932ac6f with the queue check's change of accfb23. The top's sign-off figures come from its second build, and its tree, global-route and detailed-route figures from its third build (top_cts_6, top_grt_5, top_drt_5) on the routed views of tile_build_5. runs/runs.csv gives the commit of each run, and the README's figures stand as of commit 0f873f8.
 
 | target | specification | measured | run |
 |---|---|---|---|
