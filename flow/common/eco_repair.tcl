@@ -230,6 +230,22 @@ foreach inst $changed {
     }
 }
 puts "eco: $neighbours nets of the changed cells' neighbours routed again too"
+# A level that sets ECO_ROUTE_ALL routes every net again in detailed route,
+# on the guides of the incremental global route: each signal and clock net
+# loses its wire and keeps its guide. Routing only the touched nets stalled
+# on the tile at 299 to 323 violations, about 110 of them M1 spacing, from
+# 34, 134 and 442 changed cells alike (tile_eco_4, tile_eco_8): a net that
+# keeps its wire has no guide, so the router cannot move it where a new
+# route needs the room. The base route of the whole tile reached 0 in six
+# iterations.
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+if {$route_all} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set reroute [$net getName] $net
+        }
+    }
+}
 set taken_off [destroy_wires [dict values $reroute]]
 puts "eco: wires of $taken_off nets taken off for routing again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

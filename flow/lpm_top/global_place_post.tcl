@@ -8,4 +8,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "global_place_post: $released seeded registers released"
 
+source flow/lpm_top/port_buffers.tcl
 source flow/lpm_top/scan_stitch.tcl

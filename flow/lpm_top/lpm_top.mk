@@ -117,7 +117,7 @@ TOP_TILE_LEF  = $(TILE_VIEWS)/lpm_tile.lef
 TOP_TILE_LIBS = $(addprefix $(TILE_VIEWS)/,lpm_tile_slow.lib lpm_tile_fast.lib lpm_tile_typ.lib)
 TOP_FLOORPLAN_FILES = $(TOP_CONFIG) constraints/lpm_top_func.sdc flow/common/scan.tcl flow/common/scan_enable_tree.tcl \
 	$(addprefix flow/lpm_top/,geometry.tcl outline.tcl pins.tcl scan_swap.tcl scan_enable_host.tcl macros.tcl pdn.tcl)
-TOP_PLACE_FILES = $(TOP_CONFIG) flow/common/scan.tcl flow/common/flop_vt.tcl flow/lpm_top/place_seed.tcl flow/lpm_top/global_place_post.tcl flow/lpm_top/scan_stitch.tcl flow/lpm_top/place_report.tcl flow/lpm_top/layer_rc.tcl
+TOP_PLACE_FILES = $(TOP_CONFIG) flow/common/scan.tcl flow/common/flop_vt.tcl flow/lpm_top/place_seed.tcl flow/lpm_top/global_place_post.tcl flow/lpm_top/port_buffers.tcl flow/lpm_top/scan_stitch.tcl flow/lpm_top/place_report.tcl flow/lpm_top/layer_rc.tcl
 TOP_CTS_FILES = $(TOP_CONFIG) flow/common/flop_vt.tcl flow/lpm_top/cts_plan.tcl flow/lpm_top/cts_timing.tcl flow/common/port_hold_chains.tcl flow/lpm_top/layer_rc.tcl $(TILE_VIEWS)/clock_insertion.txt
 TOP_ROUTE_FILES = $(TOP_CONFIG) flow/lpm_top/global_route.tcl flow/lpm_top/layer_rc.tcl
 
@@ -155,7 +155,7 @@ $(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/
 # routed tile's cell (flow/lpm_top/eco_tile_master.tcl). Sign-off,
 # flat timing and the targets read the top from the eco variant.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lpm_top/eco
-TOP_ECO_FILES = $(TOP_CONFIG) flow/lpm_top/final.mk flow/common/eco_repair.tcl flow/common/clock_resize.tcl flow/lpm_top/global_route.tcl \
+TOP_ECO_FILES = $(TOP_CONFIG) flow/lpm_top/final.mk flow/lpm_top/eco_repair.tcl flow/common/eco_repair.tcl flow/common/flop_vt.tcl flow/common/clock_resize.tcl flow/lpm_top/global_route.tcl \
 	flow/lpm_top/eco_tile_band.tcl flow/lpm_top/eco_tile_master.tcl constraints/lpm_top_func.sdc $(TOP_TILE_LIBS) $(TOP_TILE_LEF)
 TOP_ORFS_ECO = $(TOP_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TOP_DONT_USE)"
 
@@ -166,7 +166,7 @@ top-eco: top-final
 		echo "top-eco: inputs unchanged"; \
 	else \
 		rm -f $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb && mkdir -p $(TOP_ECO_RESULTS) && \
-		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=../base \
+		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=../base COMMON_DIR=$(CURDIR)/flow/common \
 			ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 \
 			ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lpm_top/eco_tile_band.tcl && \
 		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/eco_tile_master.tcl RUN_LOG_NAME_STEM=6_eco_master && \
