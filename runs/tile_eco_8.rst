@@ -72,3 +72,20 @@ The flow's extraction after the repair, with sign-off's branch of the
 constraints: setup +21.38 ps, hold +0.65 ps, no slew or capacitance
 violator. The second pass did not run (tile-eco: first pass leaves no
 miss).
+
+Sign-off (signoff_tile_9, signoff_tile_10)
+------------------------------------------
+
+signoff_tile_9 (`signoff run signoff/lpm_tile.toml -j 7 --record` on the eco
+variant, 11 min 12 s) failed only on the two pending rows that nothing
+failed under any more: hold is met at +0.83 ps at FF and no pin is over its
+slew limit. Setup is +21.38 ps at SS, 4 ps less than before the repair,
+power 49.98 mW. With both rows removed from signoff/pending,
+signoff_tile_10 (10 min 55 s) gave SIGNOFF PASS for lpm_tile: 28 checks
+pass; frozen, antenna, rebuilt, levels and faults do not apply to this
+configuration, and record wrote its figures to runs/signoff.csv.
+
+The hold margin is thin: +0.83 ps at FF, on the repair's 3 ps margin less
+what the reroute and sign-off's port reading moved. The next rebuild of the
+tile should keep the repair's hold margin, and the late kit's ECO starts
+from this database.
