@@ -380,3 +380,23 @@ inputs' budget in func, 500 ps at the top, while the tile reserves 600 ps
 outside its own scan outputs, so the two budgets leave the top's wires from
 a tile's scan output to the south edge almost nothing of the cycle.
 scan_out[8] missed by 14.45 ps at the top's global route (top_grt_5).
+
+Three more came out of the tile's repair stage and the top's fourth build
+(runs/tile_eco_8.rst). The repair stage read the flow's branch of the tile's
+constraints, which times scan_en's hold from a minimum delay of 0, and its
+margins were those of placement, so it edited many paths that sign-off
+passes. It now reads sign-off's func branch with margins of 3 ps and 3%.
+Its detailed route of only the touched nets stalled at about 300
+violations whatever the size of the edit, so it now routes every net again
+on the incremental global route's guides, which takes about 30 minutes on
+the tile (tile_eco_9). The tile signs off with +0.83 ps of hold at FF
+(signoff_tile_10), which leaves nothing for the top's flat timing, where
+hold inside a block reads a few picoseconds worse than alone. At the top,
+global placement left the register port's output buffers up to 290 um
+from their pins, and the resizer does not buffer the net from such a buffer
+to its output port: reg_rdata read up to 858 ps of slew after the third
+build's global route. Port buffers are now moved to their pins after
+global placement (flow/lpm_top/port_buffers.tcl), and the long net inside
+the block is buffered by the resizer. After the fourth build's tree stage,
+the only setup misses are the 9 scan outputs of the tiles' chains, down to
+-51.18 ps (top_cts_7), which the scan output budgets above explain.

@@ -143,3 +143,4 @@ tile_abstract_9,lpm_tile,abstract,,,,,,,,21e13a3,make tile-abstract on the eco v
 signoff_tile_9,lpm_tile,signoff (whole),21.38,,0.83,,0,4167.6,22524,21e13a3,eco variant (tile_eco_9) --record -j 7 in 11 min 12 s: SIGNOFF FAIL only because nothing fails under the pending rows lpm_tile:slack:hold/* and lpm_tile:electrical:slew/*; hold +0.83 ps at FF; no slew violator; setup +21.38 ps; power 49.98 mW
 signoff_tile_10,lpm_tile,signoff (whole),21.38,,0.83,,0,4167.6,22524,21e13a3+,the same database after the two tile rows left signoff/pending; --record -j 7 in 10 min 55 s: SIGNOFF PASS lpm_tile; 28 passed; frozen; antenna; rebuilt; levels; faults not applicable; record wrote its figures
 top_place_10,lpm_top,place,-7.5,-70.5,-0.1,,,,52851,21e13a3,port buffers moved to their pins after global placement (137 of 247 more than 20 um away); placed estimates at WC and BC with ideal clocks; 0.6% SLVT; make top-place 8 min 8 s on 6 threads; reg_rdata[31]'s port net 0.4 fF of wire (58.7 fF at the third build's global route; reg_rdata[0] read 858 ps of slew there after repair; rdata_est_1)
+top_cts_7,lpm_top,cts,-51.18,-266.7,13.79,,,,,21e13a3,tree stage of top_place_10 on the repaired tile's views (tile_abstract_9; insertion 336.7 ps): root chain 11 BUFx4; register mean 608.1 ps at WC (clk) and 452.2 ps (reg_clk); 473 port hold-chain buffers on 96 ports then 2479 repair hold buffers to the 15 ps margin; setup misses only at 9 scan outputs (worst scan_out[1] -51.18 ps; no register endpoint misses); 21 min 59 s on 6 threads

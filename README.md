@@ -4,9 +4,9 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 ![Routed lpm_tile: SRAM macros grey, flops blue, other cells green](doc/img/lpm_tile_final.png)
 
-The picture is the routed tile of its eighth build (tile_build_8), drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the top level placed on the tile's views (top_place_8, which top_place_9 repeats), and doc/img/lpm_top_congestion.png the second build's global-route congestion map (runs/top_route_1.rst).
+The picture is the routed tile after its repair stage (tile_eco_9), drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the top level placed on the tile's views (top_place_8), and doc/img/lpm_top_congestion.png the second build's global-route congestion map (runs/top_route_1.rst).
 
-The design is not signed off. The tile's eighth build, before its repair stage, fails sign-off only on hold by 0.38 ps on 2 endpoints at FF and on data slew at 2 pins (325.9 ps against 320 ps), after this round of builds closed its clock slew and the scan enable's hold (signoff_tile_8, runs/tile_build_6.rst). The repair stage that should take such last misses does not converge in its detailed route (runs/tile_eco_4.rst). The top was built again through detailed routing on the routed views of the tile's fifth build, with no routing violation (top_drt_5), but has had no sign-off run since its second build, whose misses stand in signoff/pending.
+The tile is signed off: SIGNOFF PASS on the repaired eighth build (signoff_tile_10, runs/tile_eco_8.rst). The top is not signed off. It is being built again on the signed-off tile's views, and its last sign-off run is that of its second build, whose misses stand in signoff/pending. This is not release 1.0.
 
 ## RTL freeze
 
@@ -18,10 +18,10 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk`, tile | 1.0 GHz | eighth build, routed, before its repair stage: setup WNS +25.3 ps (met); hold -0.38 ps at FF on 2 endpoints, a queue slot register to an SRAM's read context (miss). Fifth build: setup +5.1 ps, hold +3.4 ps (met) | `signoff run signoff/lpm_tile.toml -D tile_final=build/lpm_tile/results/asap7/lpm_tile/base` (signoff_tile_8, signoff_tile_7); runs/tile_build_6.rst |
+| core clock `clk`, tile | 1.0 GHz | eighth build after its repair stage: setup WNS +21.4 ps at SS, hold +0.83 ps at FF (met); before the repair, hold -0.38 ps at FF on 2 endpoints (signoff_tile_8) | `signoff run signoff/lpm_tile.toml` (signoff_tile_10); runs/tile_eco_8.rst |
 | core clock `clk`, top | 1.0 GHz | second build, routed: setup WNS -85.9 ps, 531 of 22,726 endpoints miss; hold -4.4 ps at FF on 2 endpoints (miss). Third build on global-route estimates after repair: setup -14.45 ps on 1 endpoint (scan_out[8], a tile's scan output against the 500 ps output budget), hold to the 15 ps margin; routed with no violation and extracted by the flow (not sign-off): setup -31.97 ps at scan_out[8] and 4 register endpoints down to -15.8 ps, TNS -51.0 ps, hold +7.04 ps, 202 slew violators at SS, the worst the 33 register-port outputs (up to 872.7 ps). Flat, second build: setup -45.6 ps top to tiles, -28.8 ps tiles to top; hold -15.8 ps tiles to top | `signoff run signoff/lpm_top.toml` (signoff_top_3); top_grt_5, top_drt_5, top_ext_1; `make flat-timing` (flat_timing_2) |
 | register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_cts_6, top_grt_5 |
-| scan shift | 100 MHz | shift times scan_en itself. Tile, eighth build: setup met, hold +26.6 ps at SS (-38.1 ps in the fourth build, before the flow timed scan_en's hold). Top, second build (hand-off check): setup -565.45 ps at SS from scan_en into the reg_clk chain (miss). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, about 600 ps later, so no layout meets it (signoff/pending). Scan flush: SCAN PASS on the routed top's 24 chains, 43,539 bits compared | signoff_tile_8, handoff_top_1; `make scan-shift` (scan_shift_top_3) |
+| scan shift | 100 MHz | shift times scan_en itself. Tile, repaired eighth build: setup +2.46 ns at SS, hold +0.83 ps at FF and +27.1 ps at SS (-38.1 ps at SS in the fourth build, before the flow timed scan_en's hold). Top, second build (hand-off check): setup -565.45 ps at SS from scan_en into the reg_clk chain (miss). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, about 600 ps later, so no layout meets it (signoff/pending). Scan flush: SCAN PASS on the routed top's 24 chains, 43,539 bits compared | signoff_tile_10, handoff_top_1; `make scan-shift` (scan_shift_top_3) |
 | key input and result output delay | 400 ps and 500 ps | set against the mean clock arrival; in the top's sign-off slack | signoff_top_1 |
 | register-port delay, each way | 1.8 ns | as above | |
 | throughput | at most 2.0 cycles per lookup | 1.651 | bench `+test=workload` (signoff_tile_1 and `make ci`) |
@@ -32,12 +32,12 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | channels between tiles | at most 12 um | 11.976 um west, 11.964 um north | `make targets` (targets_1) |
 | outline | 2.5 to 1, northeast notch a third by a half | 695.25 x 278.10 um, 2.500 to 1, notch 231.75 x 139.05 um | doc/outline.rst, targets_1 |
 | channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% by track count; global-route congestion map: mean 48.7%, 42.2% and 49.2%, no overflow in the channels | `make top-channels` on top_place_4; `make top-congestion CONGESTION_ROUNDS=5` on top_cts_5 (top_grt_map_1) |
-| tile clock insertion and skew | (own figure) | eighth build: SRAM clock pins -1.1 to +19.7 ps from the register mean of 378.5 ps after the tree (estimates at SS); routed, 337.0 ps insertion and 83.4 ps skew at WC; clock slew 56.7 ps at TT against 60 ps (met; 71.5 ps on 6 pins in the fifth build, 97.3 ps on 24 in the fourth) | tile_build_8, signoff_tile_8, signoff_tile_7 |
+| tile clock insertion and skew | (own figure) | repaired eighth build: 336.7 ps insertion and 82.0 ps skew at SS, 49.8 ps of port skew; clock slew 58.5 ps at TT against 60 ps (met; 71.5 ps on 6 pins in the fifth build, 97.3 ps on 24 in the fourth) | signoff_tile_10, signoff_tile_7 |
 | top tile-clock lead | tile pins early by the tile's insertion delay | third build's tree on the routed tile's 336.8 ps: tile pins 332.0 to 338.9 ps before the register mean of 608.6 ps at WC, behind a root chain of 11 BUFx4 | top_cts_6 (4_top_clock_plan.rpt), runs/top_cts_plan.rst |
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 24.8 ps and response registers within 23.7 ps of their common mean at WC (met; 59.6 and 74.5 ps in targets_2) | `make targets` on the top's tree and the fifth build's routed tile (targets_3) |
-| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile, eighth build: 0.61%, 49.98 mW on the workload (third build: VDD 0.65%, VSS 0.55%) (0.38% and 0.42% in the second build, before the rails' cuts were spaced to 0.54 um). Top as built: VDD 8.61% at u_tile_2, VSS 7.11% at u_tile_3 (miss), 236.4 mW. Top with the new grid on a copy of the routed top, not routed again (estimate): VDD 1.02%, VSS 1.20% | signoff_tile_8, signoff_tile_6, signoff_top_6, top_grid_1 (runs/top_grid_1.rst) |
+| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile, repaired eighth build: 0.60%, 49.98 mW on the workload (eighth build before its repair: 0.61%) (third build: VDD 0.65%, VSS 0.55%) (0.38% and 0.42% in the second build, before the rails' cuts were spaced to 0.54 um). Top as built: VDD 8.61% at u_tile_2, VSS 7.11% at u_tile_3 (miss), 236.4 mW. Top with the new grid on a copy of the routed top, not routed again (estimate): VDD 1.02%, VSS 1.20% | signoff_tile_10, signoff_tile_8, signoff_tile_6, signoff_top_6, top_grid_1 (runs/top_grid_1.rst) |
 | ECO for the kit's late release | no banned cell, 90% of cells in place, every target met | not run on a signed-off database. The tile's ECO stage (`make late-eco-tile`), its own checks with their bad-input cases and its sign-off configuration (signoff/lpm_tile_eco.toml) are written and were tried on a copy of the third build with banned cells seeded (late_eco_trial_1). The late kit's run-time copy is built (`make late-kit`); on the late rules, setup falls by 31 ps at each level (tile -34.5 ps, top -116.0 ps); banned instances: tile 0, top 69 SLVT scan flops put there by a repair's Vt swap, which the flow now undoes after every repair | late_kit_1, late_kit_count_1, late_margin_tile_1, late_margin_top_1 (runs/late_kit_margin.rst) |
-| sign-off | SIGNOFF PASS at every level | not signed off. Tile, eighth build before its repair stage: SIGNOFF FAIL, 25 checks pass (routing, DRC, LVS, equiv, rtl, bench, gatesim, coverage, mutants, power, IR, sdc, constrained and the rest); open on hold (-0.38 ps on 2 endpoints), failed on data slew (2 pins) and on the clock-slew row that nothing fails under any more, which is removed. Top, second build: SIGNOFF FAIL in its first whole run; gatesim has since passed (signoff_top_8) | signoff_tile_8, signoff_top_3; runs/tile_build_6.rst, runs/top_signoff_1.rst |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS, 28 checks pass, on the eighth build after its repair stage (the same build failed on hold and data slew before it, signoff_tile_8). Top: not signed off; its last whole run is that of the second build (SIGNOFF FAIL), and gatesim has since passed (signoff_top_8) | signoff_tile_10, signoff_tile_8, signoff_top_3; runs/tile_eco_8.rst, runs/top_signoff_1.rst |
 
 `QUEUE_DEPTH` is 8, the depth whose tile comes nearest 22,000 cells (10,893 at 2, 14,823 at 4, 22,390 at 8; runs/tile_synthesis_depth.rst). The cycle model set 8 lookup contexts per lane group (doc/model.rst). The top's 50,190 cells are 2.8 times the first estimate of 18,000; the specification's size section gives the count by unit and the reason, and plans the top at 50,000.
 
