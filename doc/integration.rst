@@ -122,13 +122,16 @@ level         clock        registers  SS        TT        FF         run
 ============  ===========  =========  ========  ========  =========  ==============
 ``lpm_top``   ``clk``      9,970      569.7 ps  427.9 ps  345.4 ps   handoff_top_1
 ``lpm_top``   ``reg_clk``  239        335.8 ps  262.3 ps  221.5 ps   handoff_top_1
-``lpm_tile``  ``clk``      3,990      288.8 ps  218.9 ps  179.7 ps   handoff_tile_1
+``lpm_tile``  ``clk``      3,990      336.7 ps  258.7 ps  214.7 ps   handoff_tile_2
 ============  ===========  =========  ========  ========  =========  ==============
 
 The top's latency is large because its tree drives the four tile clock
-pins early by the tile's insertion delay, 288.8 ps at SS (the tile views'
-``clock_insertion.txt``, tile_abstract_2). The tree was balanced to the
-302.4 ps that the tile had after its tree (top_cts_5).
+pins early by the tile's insertion delay, 288.8 ps at SS in the second
+build (the tile views' ``clock_insertion.txt``, tile_abstract_2) and
+336.7 ps for the signed-off tile (tile_abstract_9). The second build's
+tree was balanced to the 302.4 ps that the tile had after its tree
+(top_cts_5), and the fourth build's to the signed-off tile's 336.7 ps
+(top_cts_7).
 
 Resets
 ------
@@ -289,29 +292,32 @@ The top's Liberty is written from its func SDC without the drivers of the
 clock pins, which the timing model would otherwise add to every arc, and
 its LEF from the database as above.
 
-The views of the frozen design come from the second build of each level:
-the tile after the first pass of its repair stage (tile_eco_3), and the top
-routed with no violation (top_drt_4) and finished (top_final_2), with the
-repaired tile merged into its GDS (top_gds_3). The top's database still
-holds the tile cell of the view that it was routed on, while its timing
-views and SDC checks read the repaired tile's Liberty. Runs handoff_tile_1
-and handoff_top_1 built the views from copies of those databases and passed
-their checks:
+The tile's views come from its signed-off database: the eighth build after
+its repair stage (tile_eco_9, SIGNOFF PASS in signoff_tile_10), built by
+handoff_tile_2. The top's come from its second build, routed with no
+violation (top_drt_4) and finished (top_final_2), with the repaired tile of
+that time merged into its GDS (top_gds_3); its database still holds the
+tile cell of the view that it was routed on, while its timing views and SDC
+checks read the repaired tile's Liberty of that time. The top is being
+built again on the signed-off tile, and its views have not been written
+from that build. Both runs built the views from copies of those databases
+and passed their checks:
 
 ==============  ========  ========  ========  ========  ========  ========
 run             setup SS  hold SS   setup TT  hold TT   setup FF  hold FF
 ==============  ========  ========  ========  ========  ========  ========
-handoff_tile_1  -3.36     16.56     176.22    -16.80    220.55    -50.68
+handoff_tile_2  21.38     27.05     124.64    14.77     171.04    0.83
 handoff_top_1   -85.89    14.27     84.67     7.50      139.74    -7.77
 ==============  ========  ========  ========  ========  ========  ========
 
 These are the func mode's worst slacks in picoseconds, alike in the
 writing session and in the check. They come from OpenSTA on the flow's
-extraction and are no sign-off figures. Neither level is signed off, and
-the misses are listed in signoff/pending and in the README.
+extraction, and for the tile they equal sign-off's (signoff_tile_10). The
+tile is signed off; the top is not, and its misses are listed in
+signoff/pending and in the README.
 
 In the shift mode ``scan_en`` is free, so its tree is timed at the shift
-clock. The tile meets setup there with 2,393.76 ps at SS (handoff_tile_1).
+clock. The tile meets setup there with 2,455.40 ps at SS (handoff_tile_2).
 The top misses it by 565.45 ps at SS (313.11 ps at TT and 167.48 ps at
 FF, handoff_top_1). Its worst path runs from ``scan_en``, with the 400 ps
 input delay that the constraints give it since this database was built,

@@ -158,7 +158,7 @@ late-eco-tile: $(if $(filter command line,$(origin LATE_ECO_FROZEN)),,tile-eco l
 		echo "late-eco-tile: first pass leaves $$left" && \
 		if [ "$$left" != "no miss" ]; then \
 			$(TILE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_2 TILE_ECO_SOURCE=. \
-				ECO_SPEF=5_route_eco.spef ECO_CLOCK_RESIZE=0 || exit 1; \
+				ECO_SPEF=5_route_eco.spef ECO_CLOCK_RESIZE=$$(case "$$left" in *clock*) echo 1;; *) echo 0;; esac) || exit 1; \
 		fi && \
 		$(TILE_ORFS_LATE) DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds && \
 		echo $$hash > $(LATE_ECO_STAMP); \

@@ -144,3 +144,10 @@ signoff_tile_9,lpm_tile,signoff (whole),21.38,,0.83,,0,4167.6,22524,21e13a3,eco 
 signoff_tile_10,lpm_tile,signoff (whole),21.38,,0.83,,0,4167.6,22524,21e13a3+,the same database after the two tile rows left signoff/pending; --record -j 7 in 10 min 55 s: SIGNOFF PASS lpm_tile; 28 passed; frozen; antenna; rebuilt; levels; faults not applicable; record wrote its figures
 top_place_10,lpm_top,place,-7.5,-70.5,-0.1,,,,52851,21e13a3,port buffers moved to their pins after global placement (137 of 247 more than 20 um away); placed estimates at WC and BC with ideal clocks; 0.6% SLVT; make top-place 8 min 8 s on 6 threads; reg_rdata[31]'s port net 0.4 fF of wire (58.7 fF at the third build's global route; reg_rdata[0] read 858 ps of slew there after repair; rdata_est_1)
 top_cts_7,lpm_top,cts,-51.18,-266.7,13.79,,,,,21e13a3,tree stage of top_place_10 on the repaired tile's views (tile_abstract_9; insertion 336.7 ps): root chain 11 BUFx4; register mean 608.1 ps at WC (clk) and 452.2 ps (reg_clk); 473 port hold-chain buffers on 96 ports then 2479 repair hold buffers to the 15 ps margin; setup misses only at 9 scan outputs (worst scan_out[1] -51.18 ps; no register endpoint misses); 21 min 59 s on 6 threads
+top_grt_6,lpm_top,global route,1.22,0.0,,0,,,,21e13a3,global route of top_cts_7 on 8 threads in 11 min 49 s: no overflow; repair_design 132 buffers on 70 slew nets; setup repair to +1.22 ps (the scan outputs that missed at the tree stage read met on the global route's estimates); 463 hold buffers to the 15 ps margin; 59365 nets routed; 929872 um of global wire
+handoff_tile_2,lpm_tile,hand-off views,,,,,,,,79d1bea-,make -f flow/handoff.mk handoff-tile on the signed-off tile (eco variant of tile_eco_9) in 3 min 7 s: GDS; LEF; netlist; Liberty and SPEF at slow; typical and fast; func and shift SDC written with the figures resolved; each SDC read back alone by OpenSTA: PASS for both (no source; worst slack within 0.000 ps of the flow's at every corner; hold at fast +0.83 ps)
+late_kit_2,kit,late kit copy,,,,,,,,79d1bea,make late-kit (as part of make late-eco-tile): 38 banned cells marked dont_use in 24 Liberty files; SLVT latches left in use; M2 to M5 capacitance x 1.12 on 244; 304; 340 and 352 rule rows and in setRC.tcl
+late_eco_tile_1,lpm_tile,late ECO,9.24,,2.81,,0,,,79d1bea,make late-eco-tile on the signed-off tile (tile_eco_9; signoff_tile_10) in 42 min 6 s on 8 threads: late-kit extraction before repair: setup -2.96 ps; hold +0.44 ps; 0 banned instances to swap; 2 clock drivers sized up and 21 new or resized cells; every net routed again on the incremental guides: 9917 / 1438 / 1174 / ... / 10 / 10 / 0 violations; after repair on the late kit's extraction: setup +9.24 ps; hold +2.81 ps; no slew or capacitance violator; second pass not needed
+late_eco_checks_1,lpm_tile,late ECO checks,,,,,,,,79d1bea,make late-eco-checks late-eco-cases on late_eco_tile_1: 0 banned of 98320 instances; 27205 of 27207 standard cells in place (99.99%); macros and 588 ports unmoved; SLVT 0.82% of standard cells; each check failed on its bad input (3 banned; a moved macro; port and 12.5% of cells; 30% SLVT)
+signoff_tile_eco_1,lpm_tile (late ECO),signoff (whole),9.24,,3.42,,0,,,79d1bea,signoff run signoff/lpm_tile_eco.toml --record -j 6 on late_eco_tile_1 in 14 min 42 s: SIGNOFF FAIL; 28 passed (frozen; slack; electrical; drc; lvs; equiv; rtl; ir 0.63%; power 50.04 mW and the rest); failed: clocks; clock slew 62.5 ps at TT against 60 ps on 8 of 3990 register clock pins of one queue-slot leaf (banks[2] slots[4]); setup +9.24 ps; hold +3.42 ps
+late_eco_tile_abstract_1,lpm_tile,late ECO abstract,,,,,,,,79d1bea,make late-eco-tile-abstract NUM_CORES=2: stopped after 30 min; NUM_CORES is part of the tile's stage hashes; so the call rebuilt the frozen tile's base variant from synthesis and had reached its global route; the base variant's stages up to 5_1_grt.odb now hold that partial rebuild; the signed-off eco variant and the base variant's routed and final databases (tile_build_8) were not touched; no view was written

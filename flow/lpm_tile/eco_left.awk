@@ -16,12 +16,17 @@ report && /^worst slack min / {
     found++
 }
 
+report && /^eco: after repair, clock nets over 66 ps at register clock pins: [0-9]+$/ {
+    clock_over = $NF
+    found++
+}
+
 report && /^max (slew|capacitance)$/ {
     violators = violators " " $0
 }
 
 END {
-    if (found != 2) {
+    if (found != 3) {
         print "eco_left: no extracted slack report in " FILENAME > "/dev/stderr"
         exit 1
     }
@@ -33,7 +38,11 @@ END {
         left = left "hold " hold " ps "
     }
     if (violators != "") {
-        left = left "violators:" violators
+        left = left "violators:" violators " "
     }
+    if (clock_over > 0) {
+        left = left "clock slew on " clock_over " nets "
+    }
+    sub(/ $/, "", left)
     print (left == "" ? "no miss" : left)
 }

@@ -1,0 +1,77 @@
+Late kit's ECO on the signed-off tile
+=====================================
+
+The kit's late release bans the half-drive XOR, XNOR and majority cells in
+every Vt and every SLVT flip-flop, and raises M2 to M5 wire capacitance by
+12% (the specification's late-kit section). `make late-eco-tile` took the
+signed-off tile (tile_eco_9, SIGNOFF PASS in signoff_tile_10) as its frozen
+database and ran on 8 threads for 42 min 6 s (late_eco_tile_1).
+
+Late kit
+--------
+
+`make late-kit` wrote the run-time copy in build/late_kit: 38 banned cells
+marked dont_use in 24 Liberty files, the SLVT latches left in use, and the
+M2 to M5 capacitance raised by 1.12 on 244, 304, 340 and 352 rows of the
+extraction rules and in the flow's layer RC (late_kit_2).
+
+Repair
+------
+
+The frozen tile holds no banned instance: its flops are LVT and synthesis
+never maps the half-drive cells, which the frozen flow's dont-use list
+already bars. The ECO's work is therefore the raised capacitance alone.
+On the late kit's extraction before repair the tile read setup -2.96 ps at
+SS and hold +0.44 ps at FF. The repair stage, with the tile's settings of
+runs/tile_eco_8.rst (sign-off's func constraints, 3 ps and 3% margins),
+sized up 2 clock drivers and added or resized 21 cells in all. Legalization
+held every unchanged cell in place. Every net was then routed again on the
+incremental global route's guides, from 9,917 violations after the first
+iteration to 0. The issue's wording asks for an incremental route. The
+global route is incremental. The detailed route is whole, because routing
+only the touched nets stalled at 299 violations (tile_eco_8).
+
+After the repair, on the late kit's extraction: setup +9.24 ps, hold
++2.81 ps, no slew or capacitance violator, so the second pass did not run.
+
+ECO targets
+-----------
+
+`make late-eco-checks late-eco-cases` (late_eco_checks_1):
+
+* banned instances: 0 of 98,320 (fillers and taps counted);
+* placement: 27,205 of 27,207 standard cells in their frozen place
+  (99.99%), the 8 macros and 588 ports unmoved;
+* SLVT share: 224 of 27,224 standard cells (0.82%);
+* each check fails on its bad input: three seeded banned instances, a
+  moved macro, port and 12.5% of the cells, and a 30% SLVT share.
+
+Sign-off (signoff_tile_eco_1)
+-----------------------------
+
+`signoff run signoff/lpm_tile_eco.toml -j 6 --record` (14 min 42 s) gave
+SIGNOFF FAIL with one failed check, clocks: 8 of 3,990 register clock pins
+on one queue-slot leaf (banks[2], slot 4) see 62.5 ps of slew at TT against
+60 ps. Every other check passes, among them frozen (ports, pins, outline
+and logic kept), slack (setup +9.24 ps, hold +3.42 ps), electrical, DRC,
+LVS, equivalence with the frozen netlist, IR drop (0.63%) and power
+(50.04 mW).
+
+The first pass had sized up the two clock drivers over its 66 ps bound at
+WC before its route. The route of every net then moved that leaf's wires,
+and nothing after the route measured clock slew: the pass's own report
+after extraction gave only setup, hold and data slew, so the stage saw no
+miss and skipped its second pass. The pass now also reports how many
+clock nets are over the bound after its extraction,
+flow/lpm_tile/eco_left.awk counts them as a miss, and the second pass then
+sizes clock drivers (its bad-input case in tests/cases/eco_left has two
+such nets).
+
+Second pass (late_eco_tile_2)
+-----------------------------
+
+The second pass ran by hand with the command that the stage's recipe gives
+it when the first pass leaves clock slew (ECO_CLOCK_RESIZE=1 on the first
+pass's database and extraction), followed by the final stage and GDS,
+because the stage's own call would also have repeated the first pass, an
+identical 40 minutes.
