@@ -55,9 +55,7 @@ $(eval $(call tile_stage,final,route,$(TILE_CONFIG) flow/lpm_tile/final.mk,"DONT
 # database unchanged (ECO_SKIP_CLEAN). A second pass repairs what the first one's routing
 # left, on a new extraction, and runs only when the first pass's own
 # extraction still shows a setup or hold miss, a slew or capacitance
-# violator or a clock net over the clock resize's bound, since each pass's
-# detailed route takes about half an hour. It sizes clock drivers only when
-# the first pass left such a clock net. The flow
+# violator, since each pass's detailed route takes about half an hour. The flow
 # then fills, reports and writes the eco variant to GDS. The tile is signed
 # off, and the top reads its views, from the eco variant.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/lpm_tile/eco
@@ -90,7 +88,7 @@ tile-eco: tile-eco-first
 		echo "tile-eco: first pass leaves $$left"; \
 		if [ "$$left" != "no miss" ]; then \
 			$(TILE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_2 TILE_ECO_SOURCE=. \
-				ECO_SPEF=5_route_eco.spef ECO_CLOCK_RESIZE=$$(case "$$left" in *clock*) echo 1;; *) echo 0;; esac) || exit 1; \
+				ECO_SPEF=5_route_eco.spef ECO_CLOCK_RESIZE=0 || exit 1; \
 		fi && \
 		$(TILE_ORFS_ECO) DESIGN_CONFIG=$(CURDIR)/flow/lpm_tile/final.mk do-finish do-gds && \
 		echo $$hash > $(TILE_STAMPS)/eco; \

@@ -124,6 +124,15 @@ late-kit-margin-top-flops:
 # LATE_ECO_FROZEN on make's command line takes the database from that
 # folder instead, and then neither the frozen tile nor the late kit is built.
 LATE_ECO_FROZEN  ?= $(TILE_WORK)/results/asap7/lpm_tile/eco
+# Clock slew bound of the late ECO's repair at WC, on the route before fill.
+# The frozen stage's 66 ps stands for about 57 ps at TT, but the late ECO's
+# first pass signed off with a leaf at 62.5 ps at TT that its own count had
+# under 66 ps at WC (signoff_tile_eco_1): the metal fill and sign-off's
+# extraction of the final layout add to a wire-bound leaf what the
+# corner factor does not. A bound of 60 ps at WC keeps every register pin
+# under 60 ps at TT on the route's own extraction, and leaves the corner
+# factor (about 1.16 on the tile's leaves) as the margin for the fill.
+LATE_CLOCK_SLEW_PS ?= 60
 LATE_ECO_RESULTS  = $(TILE_WORK)/results/asap7/lpm_tile/late
 LATE_ECO_LOGS     = $(TILE_WORK)/logs/asap7/lpm_tile/late
 LATE_ECO_STAMP    = $(TILE_WORK)/stamps/late/eco
@@ -133,7 +142,7 @@ LATE_ECO_INPUTS  := eco/late_kit.tcl eco/late_extract.tcl eco/late_eco_edits.tcl
 	flow/lpm_tile/eco_edits.tcl flow/lpm_tile/clock_rehang.tcl flow/common/eco_repair.tcl flow/common/clock_resize.tcl flow/common/flop_vt.tcl flow/lpm_tile/global_route.tcl \
 	flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc
 TILE_ORFS_LATE    = $(TILE_ORFS) FLOW_VARIANT=late PLATFORM_DIR=$(LATE_KIT) "DONT_USE_CELLS=$(LATE_DONT_USE)" \
-	ECO_EDIT_TCL=$(CURDIR)/eco/late_eco_edits.tcl
+	ECO_EDIT_TCL=$(CURDIR)/eco/late_eco_edits.tcl ECO_CLOCK_SLEW_PS=$(LATE_CLOCK_SLEW_PS)
 
 .PHONY: late-eco-tile
 late-eco-tile: $(if $(filter command line,$(origin LATE_ECO_FROZEN)),,tile-eco late-kit)
@@ -154,7 +163,7 @@ late-eco-tile: $(if $(filter command line,$(origin LATE_ECO_FROZEN)),,tile-eco l
 			openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/late_extract.tcl > $(LATE_ECO_LOGS)/6_late_extract.log 2>&1 && \
 		$(TILE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco TILE_ECO_SOURCE=source \
 			ECO_SPEF=late.spef && \
-		left=$$(awk -f flow/lpm_tile/eco_left.awk $(LATE_ECO_LOGS)/6_eco.log) && \
+		left=$$(awk -v clock=1 -f flow/lpm_tile/eco_left.awk $(LATE_ECO_LOGS)/6_eco.log) && \
 		echo "late-eco-tile: first pass leaves $$left" && \
 		if [ "$$left" != "no miss" ]; then \
 			$(TILE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/lpm_tile/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_2 TILE_ECO_SOURCE=. \

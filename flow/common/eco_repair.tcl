@@ -23,6 +23,9 @@
 set source_dir $::env(ECO_SOURCE)
 set source_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "6_final.spef"}]
 set clock_resize [expr {[info exists ::env(ECO_CLOCK_RESIZE)] ? $::env(ECO_CLOCK_RESIZE) : 1}]
+# Bound on the slew at register clock pins at WC, for the clock resize and
+# for the count after the route: 66 ps unless ECO_CLOCK_SLEW_PS sets it.
+set clock_bound [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? double($::env(ECO_CLOCK_SLEW_PS)) : 66.0}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $source_dir/5_route.odb $source_dir/5_route.sdc
 
@@ -59,12 +62,12 @@ if {[info exists ::env(ECO_SKIP_CLEAN)] && $::env(ECO_SKIP_CLEAN)} {
     }
     set clock_over 0
     foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [clock_register_slew $net] > 66.0} {
+        if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [clock_register_slew $net] > $clock_bound} {
             incr clock_over
         }
     }
     if {$clock_over} {
-        lappend misses "$clock_over clock nets over 66 ps at register clock pins"
+        lappend misses "$clock_over clock nets over $clock_bound ps at register clock pins"
     }
     if {![llength $misses]} {
         puts "eco: no miss before repair, so the database is kept as it is"
@@ -75,7 +78,7 @@ if {[info exists ::env(ECO_SKIP_CLEAN)] && $::env(ECO_SKIP_CLEAN)} {
         report_worst_slack -max
         report_worst_slack -min
         report_check_types -max_slew -max_capacitance -violators
-        puts "eco: after repair, clock nets over 66 ps at register clock pins: 0"
+        puts "eco: after repair, clock nets over $clock_bound ps at register clock pins: 0"
         exit
     }
     puts "eco: before repair, misses: [join $misses {, }]"
@@ -114,7 +117,7 @@ if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
 # before let 21 register pins through at 60 to 68 ps at TT (signoff_tile_6).
 set clock_resized 0
 if {$clock_resize} {
-    set clock_resized [llength [clock_resize_round $block 66.0 eco]]
+    set clock_resized [llength [clock_resize_round $block $clock_bound eco]]
 }
 puts "eco: $clock_resized clock drivers resized"
 
@@ -325,15 +328,15 @@ puts "eco: after repair, extracted"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
-# Clock nets whose register pins see more than 66 ps at WC, the bound of
-# the first pass's clock resize. The detailed route of every net moves the
+# Clock nets whose register pins see more than the clock resize's bound at
+# WC. The detailed route of every net moves the
 # clock wires too: the late kit's tile ECO met this bound before its route
 # and signed off with 8 register clock pins at 62.5 ps at TT against 60 ps
 # (signoff_tile_eco_1). flow/lpm_tile/eco_left.awk reads this line.
 set clock_over 0
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [clock_register_slew $net] > 66.0} {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [clock_register_slew $net] > $clock_bound} {
         incr clock_over
     }
 }
-puts "eco: after repair, clock nets over 66 ps at register clock pins: $clock_over"
+puts "eco: after repair, clock nets over $clock_bound ps at register clock pins: $clock_over"

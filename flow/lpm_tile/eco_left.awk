@@ -1,5 +1,8 @@
 # Misses left by a repair pass, from its log's report after its own extraction
 # Prints "no miss" or what is left, and fails when the report is missing.
+# Clock nets over the clock resize's bound count as a miss only when the
+# caller sets clock=1 (awk -v clock=1): the late kit's ECO does, the frozen
+# tile's repair stage does not, so that its database stays as it was built.
 
 /^eco: after repair, extracted/ {
     report = 1
@@ -16,7 +19,7 @@ report && /^worst slack min / {
     found++
 }
 
-report && /^eco: after repair, clock nets over 66 ps at register clock pins: [0-9]+$/ {
+report && /^eco: after repair, clock nets over [0-9.]+ ps at register clock pins: [0-9]+$/ {
     clock_over = $NF
     found++
 }
@@ -40,7 +43,7 @@ END {
     if (violators != "") {
         left = left "violators:" violators " "
     }
-    if (clock_over > 0) {
+    if (clock && clock_over > 0) {
         left = left "clock slew on " clock_over " nets "
     }
     sub(/ $/, "", left)

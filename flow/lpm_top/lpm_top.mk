@@ -255,7 +255,9 @@ check-cases:
 		WORK_HOME=$(TILE_WORK) RUN_LOG_NAME_STEM=case_check_floorplan > $(CASE_LOGS)/check_floorplan.log 2>&1; \
 		grep "check_floorplan: FAIL MAX_ROUTING_LAYER is M7" $(CASE_LOGS)/check_floorplan.log
 	awk -f flow/lpm_tile/eco_left.awk $(CASES)/eco_left/misses.log > $(CASE_LOGS)/eco_left.log 2>&1; \
-		grep -x "hold -1.20 ps violators: max slew clock slew on 2 nets" $(CASE_LOGS)/eco_left.log
+		grep -x "hold -1.20 ps violators: max slew" $(CASE_LOGS)/eco_left.log
+	awk -v clock=1 -f flow/lpm_tile/eco_left.awk $(CASES)/eco_left/misses.log > $(CASE_LOGS)/eco_left_clock.log 2>&1; \
+		grep -x "hold -1.20 ps violators: max slew clock slew on 2 nets" $(CASE_LOGS)/eco_left_clock.log
 	if awk -f flow/lpm_tile/eco_left.awk $(CASES)/eco_left/no_report.log > $(CASE_LOGS)/eco_left_none.log 2>&1; then \
 		echo "check-cases: eco_left passed a log without its report" >&2; exit 1; \
 	fi; grep "eco_left: no extracted slack report" $(CASE_LOGS)/eco_left_none.log

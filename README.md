@@ -47,7 +47,7 @@ Closed:
 
 - the specification, interface, design review (R1 to R16), outline and integration notes in doc/, and the reference models (`make model`);
 - the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs); coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile; the mutant check catches 27 of 30 and 17 of 20 at the top (mutants_top_2) and 30 of 30 and 20 of 20 in the tile, and the six top survivors are listed in doc/design_review.rst with the reason each cannot be seen at the top's ports;
-- the tile to GDS from an empty build folder in 46 min to 1 h 7 min on 8 threads (detailed route 29 to 45 min, down from 1 h 22 min), with the registers that the tree builder hangs on trunk nets moved to leaves, clock drivers sized up and wire-bound clock nets split in the tree stage, and scan_en's hold timed in the flow: clock slew 56.7 ps at TT (met), hold in shift +26.6 ps, setup +25.3 ps, routing, DRC and LVS clean, IR drop 0.61%, power 49.98 mW (tile_build_8, signoff_tile_8; runs/tile_build_5.rst, runs/tile_build_6.rst);
+- the tile, signed off: SIGNOFF PASS on its eighth build after the repair stage (signoff_tile_10), with setup +21.4 ps, hold +0.83 ps at FF, clock slew 58.5 ps at TT, no slew violator, routing, DRC and LVS clean, IR drop 0.60% and 49.98 mW. It builds from an empty build folder to GDS in 46 min on 8 threads (tile_build_8), and its repair stage takes 33 min: the repair reads sign-off's func constraints with margins of 3 ps and 3%, and routes every net again on the incremental global route's guides, since routing only the touched nets stalled at about 300 violations (tile_eco_8, tile_eco_9; runs/tile_eco_8.rst). Its hand-off views are built from it and each SDC reads back alone (handoff_tile_2);
 - the top's second build to GDS with the repaired tile merged (top_final_2, top_gds_3) and its first whole `signoff run` (signoff_top_3), and its gate-level simulation with the tile's queue check waiting for the first reset (signoff_top_8);
 - the top's placement with the search's 786 arbiter, lane and response registers held in the middle of the top cell during global placement, a slew limit on the tile pins so that repair buffers the long nets into the tiles, and a second repair pass after the flops go back to LVT (runs/top_place_seed.rst; top_place_8);
 - the own checks: four-state reset simulation, the scan flush (24 chains of the routed top, scan_shift_top_3), channel track loads, floorplan and placement checks, the targets check, the flat timing script and the repair stage's reading of its own report, each seen to fail on a bad input in tests/cases/; the targets check passes on the top's new tree with the port registers of both levels within 24.8 ps of their common mean (targets_3);
@@ -57,11 +57,11 @@ Closed:
 
 Open, each with its figure in signoff/pending or above:
 
-- The tile: hold -0.38 ps at FF on 2 endpoints and data slew 325.9 ps at SS on 2 pins (signoff_tile_8). The fifth build met hold (+3.4 ps) but missed clock slew on 6 pins (signoff_tile_7), and a wider hold margin cost 10 ps of setup (tile_build_7). The repair stage, which exists for such last misses, does not converge in its detailed route: 323 violations left on the fourth build, 103 to 120 M1 spacing violations that stay from one iteration to the next, 13,542 after the first iteration on the fifth (tile_eco_4 to tile_eco_7, runs/tile_eco_4.rst). The cause of the M1 violations is not found yet, and the tile's views for the top are therefore written from the routed tile before its repair stage.
+- The tile's hold at FF is met by 0.83 ps only (signoff_tile_10). Flat timing, where hold inside a block reads a few picoseconds worse than alone, has not run on it.
 - The top's third build has been extracted only by the flow (top_ext_1: setup -31.97 ps, hold +7.04 ps, 202 slew violators, the register-port outputs worst at 872.7 ps, whose port buffers were placed up to 256 um from their pins) and has no sign-off run. Until it is, signoff_top_3's misses stand: setup -85.9 ps on 531 endpoints, hold -4.4 ps, slew on 733 pins and capacitance on 35, clock slew 234.0 ps at TT, the LVS short and the macro check from routing on an older tile view, the RTL comparison (runs/top_rtl_check.rst), IR drop 8.61% and 7.11% (1.02% and 1.20% estimated with the new grid, top_grid_1), and DRC with no verdict. The scan outputs carry the key inputs' 500 ps budget in func while the tile reserves 600 ps outside its own, which leaves the top's wires from a tile's scan output to the south edge almost nothing (doc/design_review.rst).
 - The top's shift mode misses setup on scan_en's paths into the reg_clk chain by 565.45 ps (handoff_top_1). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, so no layout meets it. Timing that branch against reg_clk fails sign-off's constrained check (top_early_3). A reg_clk register that retimes scan_en for that chain is left to try.
 - Flat timing fails on the second build (flat_timing_2); it has not run on the third.
-- The ECO for the kit's late release has not run on a signed-off database. Both levels' ECO stages, their checks with bad-input cases and their sign-off configurations (signoff/lpm_tile_eco.toml, signoff/lpm_top_eco.toml) are written; the top's stage has run only on a small made-up database. The hand-off views are built by `make handoff` and were checked on the second build (handoff_tile_1, handoff_top_1).
+- The late kit's ECO of the tile ran on the signed-off tile (late_eco_tile_1): no banned instance (the frozen tile had none), 99.99% of standard cells in place, 0.82% SLVT, each check failing on its bad input (late_eco_checks_1). Its sign-off failed only on clock slew, 62.5 ps at TT on 8 pins of one leaf, because the route of every net moved that leaf's wires after the clock resize (signoff_tile_eco_1, runs/late_eco_tile_1.rst); the stage now measures clock slew after its route and its second pass sizes clock drivers (late_eco_tile_2). The top's late ECO needs the top's signed-off database and has run only on a small made-up database. The top's hand-off views were last built on its second build (handoff_top_1).
 
 ## Tools
 
