@@ -67,11 +67,33 @@ flow/lpm_tile/eco_left.awk counts them as a miss, and the second pass then
 sizes clock drivers (its bad-input case in tests/cases/eco_left has two
 such nets).
 
-Second pass (late_eco_tile_2)
------------------------------
+Second pass by hand (late_eco_tile_2)
+-------------------------------------
 
-The second pass ran by hand with the command that the stage's recipe gives
-it when the first pass leaves clock slew (ECO_CLOCK_RESIZE=1 on the first
-pass's database and extraction), followed by the final stage and GDS,
-because the stage's own call would also have repeated the first pass, an
-identical 40 minutes.
+A second pass ran by hand on the first pass's database and extraction with
+clock resizing on. Its resize round, at the stage's 66 ps bound at WC,
+found one net over it, an SRAM clock tap at 73.8 ps, and not the queue-slot
+leaf that sign-off had read at 62.5 ps at TT: on the route's own extraction,
+before the metal fill and at the flow's corners, that leaf stood under
+66 ps at WC. The pass was stopped in its detailed route, since it could not
+mend the miss.
+
+The late ECO's bound is now 60 ps at WC (LATE_CLOCK_SLEW_PS in eco/eco.mk,
+passed as ECO_CLOCK_SLEW_PS), for the resize of both passes and for the
+count after the route, and the late stage's reading of its log counts clock
+nets over it as a miss (eco_left.awk with clock=1). At 60 ps at WC no
+register pin can be over 60 ps at TT on the route's own extraction, and the
+corner factor of about 1.16 is left as the margin for the fill. The frozen
+tile's repair stage keeps its 66 ps bound and its reading of the log, so
+that `make tile-eco` still rebuilds the signed-off tile.
+
+Rerun (late_eco_tile_3)
+-----------------------
+
+`make late-eco-tile NUM_CORES=8 LATE_ECO_FROZEN=build/lpm_tile/results/asap7/lpm_tile/eco`
+ran the whole stage again with the new bound. LATE_ECO_FROZEN on the
+command line takes the frozen database as it is and builds neither the
+frozen tile nor the late kit: the frozen tile's earlier stages in the build
+folder had been overwritten by a partial rebuild with another thread count
+(late_eco_tile_abstract_1), so make's own chain would have rebuilt the
+frozen tile first.

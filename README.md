@@ -33,7 +33,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | outline | 2.5 to 1, northeast notch a third by a half | 695.25 x 278.10 um, 2.500 to 1, notch 231.75 x 139.05 um | doc/outline.rst, targets_1 |
 | channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% by track count; global-route congestion map: mean 48.7%, 42.2% and 49.2%, no overflow in the channels | `make top-channels` on top_place_4; `make top-congestion CONGESTION_ROUNDS=5` on top_cts_5 (top_grt_map_1) |
 | tile clock insertion and skew | (own figure) | repaired eighth build: 336.7 ps insertion and 82.0 ps skew at SS, 49.8 ps of port skew; clock slew 58.5 ps at TT against 60 ps (met; 71.5 ps on 6 pins in the fifth build, 97.3 ps on 24 in the fourth) | signoff_tile_10, signoff_tile_7 |
-| top tile-clock lead | tile pins early by the tile's insertion delay | third build's tree on the routed tile's 336.8 ps: tile pins 332.0 to 338.9 ps before the register mean of 608.6 ps at WC, behind a root chain of 11 BUFx4 | top_cts_6 (4_top_clock_plan.rpt), runs/top_cts_plan.rst |
+| top tile-clock lead | tile pins early by the tile's insertion delay | fourth build's tree on the signed-off tile's 336.7 ps: tile pins 331.5 to 338.3 ps before the register mean of 608.1 ps at WC, behind a root chain of 11 BUFx4 (third build: 332.0 to 338.9 ps on 336.8 ps) | top_cts_7 (4_top_clock_plan.rpt), top_cts_6, runs/top_cts_plan.rst |
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 24.8 ps and response registers within 23.7 ps of their common mean at WC (met; 59.6 and 74.5 ps in targets_2) | `make targets` on the top's tree and the fifth build's routed tile (targets_3) |
 | static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile, repaired eighth build: 0.60%, 49.98 mW on the workload (eighth build before its repair: 0.61%) (third build: VDD 0.65%, VSS 0.55%) (0.38% and 0.42% in the second build, before the rails' cuts were spaced to 0.54 um). Top as built: VDD 8.61% at u_tile_2, VSS 7.11% at u_tile_3 (miss), 236.4 mW. Top with the new grid on a copy of the routed top, not routed again (estimate): VDD 1.02%, VSS 1.20% | signoff_tile_10, signoff_tile_8, signoff_tile_6, signoff_top_6, top_grid_1 (runs/top_grid_1.rst) |
 | ECO for the kit's late release | no banned cell, 90% of cells in place, every target met | not run on a signed-off database. The tile's ECO stage (`make late-eco-tile`), its own checks with their bad-input cases and its sign-off configuration (signoff/lpm_tile_eco.toml) are written and were tried on a copy of the third build with banned cells seeded (late_eco_trial_1). The late kit's run-time copy is built (`make late-kit`); on the late rules, setup falls by 31 ps at each level (tile -34.5 ps, top -116.0 ps); banned instances: tile 0, top 69 SLVT scan flops put there by a repair's Vt swap, which the flow now undoes after every repair | late_kit_1, late_kit_count_1, late_margin_tile_1, late_margin_top_1 (runs/late_kit_margin.rst) |
@@ -61,7 +61,7 @@ Open, each with its figure in signoff/pending or above:
 - The top's third build has been extracted only by the flow (top_ext_1: setup -31.97 ps, hold +7.04 ps, 202 slew violators, the register-port outputs worst at 872.7 ps, whose port buffers were placed up to 256 um from their pins) and has no sign-off run. Until it is, signoff_top_3's misses stand: setup -85.9 ps on 531 endpoints, hold -4.4 ps, slew on 733 pins and capacitance on 35, clock slew 234.0 ps at TT, the LVS short and the macro check from routing on an older tile view, the RTL comparison (runs/top_rtl_check.rst), IR drop 8.61% and 7.11% (1.02% and 1.20% estimated with the new grid, top_grid_1), and DRC with no verdict. The scan outputs carry the key inputs' 500 ps budget in func while the tile reserves 600 ps outside its own, which leaves the top's wires from a tile's scan output to the south edge almost nothing (doc/design_review.rst).
 - The top's shift mode misses setup on scan_en's paths into the reg_clk chain by 565.45 ps (handoff_top_1). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, so no layout meets it. Timing that branch against reg_clk fails sign-off's constrained check (top_early_3). A reg_clk register that retimes scan_en for that chain is left to try.
 - Flat timing fails on the second build (flat_timing_2); it has not run on the third.
-- The late kit's ECO of the tile ran on the signed-off tile (late_eco_tile_1): no banned instance (the frozen tile had none), 99.99% of standard cells in place, 0.82% SLVT, each check failing on its bad input (late_eco_checks_1). Its sign-off failed only on clock slew, 62.5 ps at TT on 8 pins of one leaf, because the route of every net moved that leaf's wires after the clock resize (signoff_tile_eco_1, runs/late_eco_tile_1.rst); the stage now measures clock slew after its route and its second pass sizes clock drivers (late_eco_tile_2). The top's late ECO needs the top's signed-off database and has run only on a small made-up database. The top's hand-off views were last built on its second build (handoff_top_1).
+- The late kit's ECO of the tile ran on the signed-off tile (late_eco_tile_1): no banned instance (the frozen tile had none), 99.99% of standard cells in place, 0.82% SLVT, each check failing on its bad input (late_eco_checks_1). Its sign-off failed only on clock slew, 62.5 ps at TT on 8 pins of one leaf, because the route of every net moved that leaf's wires after the clock resize (signoff_tile_eco_1, runs/late_eco_tile_1.rst); the late stage now holds clock nets to 60 ps at WC before and after its route, with a second pass that sizes clock drivers when the route leaves one over (late_eco_tile_3). The top's late ECO needs the top's signed-off database and has run only on a small made-up database. The top's hand-off views were last built on its second build (handoff_top_1).
 
 ## Tools
 
