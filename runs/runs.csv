@@ -151,3 +151,9 @@ late_eco_tile_1,lpm_tile,late ECO,9.24,,2.81,,0,,,79d1bea,make late-eco-tile on 
 late_eco_checks_1,lpm_tile,late ECO checks,,,,,,,,79d1bea,make late-eco-checks late-eco-cases on late_eco_tile_1: 0 banned of 98320 instances; 27205 of 27207 standard cells in place (99.99%); macros and 588 ports unmoved; SLVT 0.82% of standard cells; each check failed on its bad input (3 banned; a moved macro; port and 12.5% of cells; 30% SLVT)
 signoff_tile_eco_1,lpm_tile (late ECO),signoff (whole),9.24,,3.42,,0,,,79d1bea,signoff run signoff/lpm_tile_eco.toml --record -j 6 on late_eco_tile_1 in 14 min 42 s: SIGNOFF FAIL; 28 passed (frozen; slack; electrical; drc; lvs; equiv; rtl; ir 0.63%; power 50.04 mW and the rest); failed: clocks; clock slew 62.5 ps at TT against 60 ps on 8 of 3990 register clock pins of one queue-slot leaf (banks[2] slots[4]); setup +9.24 ps; hold +3.42 ps
 late_eco_tile_abstract_1,lpm_tile,late ECO abstract,,,,,,,,79d1bea,make late-eco-tile-abstract NUM_CORES=2: stopped after 30 min; NUM_CORES is part of the tile's stage hashes; so the call rebuilt the frozen tile's base variant from synthesis and had reached its global route; the base variant's stages up to 5_1_grt.odb now hold that partial rebuild; the signed-off eco variant and the base variant's routed and final databases (tile_build_8) were not touched; no view was written
+top_route_6,lpm_top,detailed route,,,,,6464,,,289fc20-,make top-route NUM_CORES=8 (global route top_grt_6 then detailed route): killed by the kernel for lack of memory (signal 9) after 1 h 7 min in its third iteration; 28413 and 6464 violations after the first two; peak 30.8 GB beside a late-ECO pass (about 12 GB) and a stray tile route (9 GB)
+top_drt_6,lpm_top,detailed route,,,,,0,,,289fc20,detailed route of top_grt_6 again on 10 threads beside the late ECO on 5: 28413 / 6464 / 5128 / 195 / 11 / 3 / 3 / 3 / 0 violations; 1 h 13 min with fill cells
+top_final_4,lpm_top,final,,,,,,,,289fc20,final stage and GDS of top_drt_6 (ORFS do-finish do-gds called directly; make's check of the tile's ideal-clock view would have rebuilt the top from placement after late_eco_tile_abstract_1); 8 min 25 s; the flow's own drop analysis read VDD 11.01% and VSS 10.32% worst; 0.78% and 0.74% average (not sign-off)
+top_ext_2,lpm_top,extracted timing (flow),-31.33,-34.5,-9.81,,,,,289fc20,the flow's extraction of top_final_4 with sign-off's func branch: setup -31.33 ps at scan_out[3] and 3 register endpoints from -2.72 to -0.02 ps; hold -9.81 ps at a context register's SI pin and -7.33 ps at u_regs_host.address_q[0]; 196 slew violators at SS (scan enable tree inputs up to 459.3 ps); no register-port output among them; not sign-off
+signoff_top_9,lpm_top,signoff (partial),-2.72,,-9.95,,0,9388.4,,289fc20+,signoff run signoff/lpm_top.toml -j 8 --only lock;corners;parasitics;slack;electrical;clocks;sdc;constrained;exceptions;macros;lvs;levels;placement;grid;routing on top_final_4 (no sign-off: partial) in 13 min 17 s: func setup -2.72 ps on 3 of 22616 endpoints; output setup -21.1 ps at scan_out[3]; hold -9.95 ps at SS (reg_addr[0]); shift setup -443.3 ps (scan_en to reg_clk SE); slew 196 pins at SS; no capacitance violator; clock slew met; LVS; macros; routing and levels pass (nothing fails under their pending rows; removed); grid failed: 4492 supply pins of held clock buffers on no net
+ci_trial_s12b,ci,CI trial,,,,,,,,289fc20,git clone to /var/cache; env -i with an empty HOME; bash .ci/run: 8 passed; 0 failed; 880 s

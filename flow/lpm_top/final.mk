@@ -7,5 +7,6 @@ include flow/lpm_top/config.mk
 export ADDITIONAL_GDS = $(TILE_VIEWS)/lpm_tile.gds
 export GDS_ALLOW_EMPTY = fakeram_256x128
 
-# M8 and M9 resistances for the final report's drop analysis
-export PRE_FINAL_REPORT_TCL = flow/lpm_top/final_report_rc.tcl
+# M8 and M9 resistances for the final report's drop analysis, and the tree's held
+# clock buffers released so that its global_connect reaches them
+export PRE_FINAL_REPORT_TCL = flow/lpm_top/final_report_pre.tcl

@@ -145,7 +145,7 @@ $(eval $(call top_stage,place,floorplan,$(TOP_PLACE_FILES) $(TOP_TILE_IDEAL_LIBS
 # (runs/top_route_1.rst), and the tree stage's took 1 h 32 min.
 $(eval $(call top_stage,cts,place,$(TOP_CTS_FILES) $(TOP_TILE_LIBS),do-cts TNS_END_PERCENT=5,4_cts.odb))
 $(eval $(call top_stage,route,cts,$(TOP_ROUTE_FILES) $(TOP_TILE_LIBS),do-route TNS_END_PERCENT=5,5_route.odb))
-$(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/final.mk $(TILE_VIEWS)/lpm_tile.gds,DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds,6_final.gds))
+$(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/final.mk flow/lpm_top/final_report_pre.tcl flow/lpm_top/final_report_rc.tcl $(TILE_VIEWS)/lpm_tile.gds,DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds,6_final.gds))
 
 # Repair of the routed top on its extracted parasitics (eco variant), by the
 # script that the tile's eco stage uses. Setup repair works on the worst 5%
