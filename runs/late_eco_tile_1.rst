@@ -97,3 +97,21 @@ frozen tile nor the late kit: the frozen tile's earlier stages in the build
 folder had been overwritten by a partial rebuild with another thread count
 (late_eco_tile_abstract_1), so make's own chain would have rebuilt the
 frozen tile first.
+
+The rerun took 1 h 50 min on 5 threads beside the top's detailed route
+(late_eco_tile_3). Its first pass sized up 8 clock drivers over 60 ps at WC
+and changed 48 cells in all. After the route of every net it left hold at
+-0.23 ps and 3 clock nets over 60 ps, so the second pass ran. The second
+pass sized up one more clock driver and changed 5 cells, and after its
+route read setup +20.22 ps, hold +3.62 ps and still 3 clock nets over 60 ps
+at WC. Their drivers are already at the largest size or are not of a kind
+the resize knows.
+
+Its sign-off (signoff_tile_eco_2) failed again only on clock slew: 63.3 ps
+at TT on 9 pins of the same leaf, banks[2] queue slot 4. That leaf's driver
+was never resized. The flow reads the leaf under 60 ps at WC on the route's
+own extraction, and sign-off reads 63.3 ps at TT on the final layout with
+its metal fill. The stage cannot see this miss, and it stands in
+signoff/pending (lpm_tile_eco:clocks:slew/*). Next: read clock slew on the
+filled layout's extraction, or split the leaf as the tree stage splits
+wire-bound nets.

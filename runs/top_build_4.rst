@@ -67,3 +67,54 @@ again from the same global route on 10 threads (top_drt_6). Beside it ran
 the late ECO on 5 threads, whose OpenROAD processes were marked to be
 killed first if memory ran out. The second run's first iteration gave the
 same 28,413 violations.
+
+The second detailed route reached 0 violations after nine iterations
+(28,413, 6,464, 5,128, 195, 11, 3, 3, 3, 0) in 1 h 13 min with the fill
+cells (top_drt_6). The final stage ran through ORFS's own targets
+(top_final_4). make's check of the tile's ideal-clock view would have read
+the tile's base placement, which a partial rebuild had overwritten, and
+rebuilt the top from placement.
+
+Flow extraction (top_ext_2)
+---------------------------
+
+With sign-off's func branch of the constraints: setup -31.33 ps at
+scan_out[3] and three register endpoints from -2.72 to -0.02 ps, TNS
+-34.5 ps. Hold -9.81 ps at a context register's SI pin and -7.33 ps at
+u_regs_host.address_q[0]. 196 slew violators at SS, led by the scan enable
+tree's inputs at up to 459.3 ps. No register-port output is among them.
+
+Partial sign-off (signoff_top_9, signoff_top_10)
+------------------------------------------------
+
+`signoff run signoff/lpm_top.toml -j 8 --only ...` ran the timing, layout
+and LVS checks on this build in 13 min 17 s. With --only the run is no
+sign-off. Design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, power, IR and DRC were not run in it.
+
+* Setup in func: -2.72 ps at SS on 3 of 22,616 endpoints, arbiter to
+  arbiter (-85.9 ps on 531 in the second build).
+* Output setup: -21.1 ps at scan_out[3] from u_tile_0.
+* Hold: -9.95 ps at SS on reg_addr[0] to u_regs_host.address_q[0]; -3.1 ps
+  at TT and -5.4 ps at FF at scan_in[16] to a context register's SI pin.
+* Shift: setup -443.3 ps at SS from scan_en into the reg_clk registers'
+  SE pins (-565.45 ps in the second build).
+* Slew: 196 pins at SS. No capacitance violator.
+* Passed, with nothing failing under their pending rows any more, which
+  were removed: clock slew (234.0 ps at TT in the second build), LVS (the
+  short through u_tile_1), the macro check of the tile cell, capacitance,
+  and levels.
+* Grid failed on 4,492 supply pins on no net, all on clock buffers. The tree
+  stage marks every clock buffer dont_touch so that repair keeps the
+  tree's balance, and global_connect skips such instances (ODB-0383 in the
+  tree stage's log). The final stage now takes the mark off before its
+  global_connect (flow/lpm_top/final_report_pre.tcl, 2,246 instances). The
+  final stage ran again (top_final_5), and `--only grid,power,ir`
+  (signoff_top_10) passed grid and power, 236.27 mW. The IR drop was 1.41%
+  (9.85 mV) against 2% on the fourth build's grid, where the second build
+  read 8.61%. Nothing failed under the IR row, and it was removed.
+
+The flow's own drop analysis in the final report reads 11.37% and 10.72%
+worst on the same database. Sign-off's analysis feeds the grid at its M9
+pin shapes, as the specification's bump array does. Why the flow's reading
+differs was not traced.

@@ -6,7 +6,7 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 The picture is the routed tile after its repair stage (tile_eco_9), drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the top level placed on the tile's views (top_place_8), and doc/img/lpm_top_congestion.png the second build's global-route congestion map (runs/top_route_1.rst).
 
-The tile is signed off: SIGNOFF PASS on the repaired eighth build (signoff_tile_10, runs/tile_eco_8.rst). The top is not signed off. It is being built again on the signed-off tile's views, and its last sign-off run is that of its second build, whose misses stand in signoff/pending. This is not release 1.0.
+The tile is signed off: SIGNOFF PASS on the repaired eighth build (signoff_tile_10, runs/tile_eco_8.rst). The top is not signed off. Its fourth build, on the signed-off tile's views, is routed with no violation, and partial sign-off runs of its timing, layout, LVS and power checks (signoff_top_9, signoff_top_10) pass LVS, the macro check, clock slew, capacitance and IR drop (1.41%), and misses setup by 2.72 ps on 3 endpoints, a tile scan output by 21.1 ps, hold by 9.95 ps on 2 port paths, data slew on 196 pins and the shift mode's scan enable bound (runs/top_build_4.rst). This is not release 1.0.
 
 ## RTL freeze
 
@@ -14,14 +14,14 @@ The RTL is frozen at commit 932ac6f, with the last changes that review cases cal
 
 ## Targets
 
-Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The tile's figures come from its eighth build (tile_build_8, flow of commit 17b0175) and the fifth (tile_build_5), of the RTL of commit 932ac6f with the queue check's change of accfb23. The top's sign-off figures come from its second build, and its tree, global-route and detailed-route figures from its third build (top_cts_6, top_grt_5, top_drt_5) on the routed views of tile_build_5. runs/runs.csv gives the commit of each run, and the README's figures stand as of commit 0f873f8.
+Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The tile's figures come from its eighth build (tile_build_8, flow of commit 17b0175) after its repair stage (tile_eco_9, flow of commit 21e13a3), of the RTL of commit 932ac6f with the queue check's change of accfb23. The top's figures come from its fourth build (top_place_10 to top_drt_6, flow of commit 21e13a3 to 289fc20) on the signed-off tile's views, and from the partial sign-off run signoff_top_9; rows that name the second build (signoff_top_1, signoff_top_3, flat_timing_2) have not been measured again. runs/runs.csv gives the commit of each run, and the README's figures stand as of commit __README_COMMIT__.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock `clk`, tile | 1.0 GHz | eighth build after its repair stage: setup WNS +21.4 ps at SS, hold +0.83 ps at FF (met); before the repair, hold -0.38 ps at FF on 2 endpoints (signoff_tile_8) | `signoff run signoff/lpm_tile.toml` (signoff_tile_10); runs/tile_eco_8.rst |
-| core clock `clk`, top | 1.0 GHz | second build, routed: setup WNS -85.9 ps, 531 of 22,726 endpoints miss; hold -4.4 ps at FF on 2 endpoints (miss). Third build on global-route estimates after repair: setup -14.45 ps on 1 endpoint (scan_out[8], a tile's scan output against the 500 ps output budget), hold to the 15 ps margin; routed with no violation and extracted by the flow (not sign-off): setup -31.97 ps at scan_out[8] and 4 register endpoints down to -15.8 ps, TNS -51.0 ps, hold +7.04 ps, 202 slew violators at SS, the worst the 33 register-port outputs (up to 872.7 ps). Flat, second build: setup -45.6 ps top to tiles, -28.8 ps tiles to top; hold -15.8 ps tiles to top | `signoff run signoff/lpm_top.toml` (signoff_top_3); top_grt_5, top_drt_5, top_ext_1; `make flat-timing` (flat_timing_2) |
+| core clock `clk`, top | 1.0 GHz | fourth build, on the signed-off tile's views, routed; partial sign-off run (timing, layout, LVS): setup WNS -2.72 ps at SS on 3 of 22,616 endpoints inside the top; output setup -21.1 ps at scan_out[3], a tile's scan output against the 500 ps output budget; hold -9.95 ps at SS on 2 port paths (miss). Second build, whole run: setup -85.9 ps on 531 endpoints, hold -4.4 ps. Flat timing, second build: setup -45.6 ps top to tiles, -28.8 ps tiles to top; hold -15.8 ps tiles to top | `signoff run signoff/lpm_top.toml --only ...` (signoff_top_9), signoff_top_3; top_drt_6, top_ext_2; `make flat-timing` (flat_timing_2) |
 | register-port clock `reg_clk` | 250 MHz, asynchronous | constrained at 4.0 ns; in the top's WNS | top_cts_6, top_grt_5 |
-| scan shift | 100 MHz | shift times scan_en itself. Tile, repaired eighth build: setup +2.46 ns at SS, hold +0.83 ps at FF and +27.1 ps at SS (-38.1 ps at SS in the fourth build, before the flow timed scan_en's hold). Top, second build (hand-off check): setup -565.45 ps at SS from scan_en into the reg_clk chain (miss). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, about 600 ps later, so no layout meets it (signoff/pending). Scan flush: SCAN PASS on the routed top's 24 chains, 43,539 bits compared | signoff_tile_10, handoff_top_1; `make scan-shift` (scan_shift_top_3) |
+| scan shift | 100 MHz | shift times scan_en itself. Tile, repaired eighth build: setup +2.46 ns at SS, hold +0.83 ps at FF and +27.1 ps at SS (-38.1 ps at SS in the fourth build, before the flow timed scan_en's hold). Top, fourth build: setup -443.3 ps at SS from scan_en into the reg_clk chain (miss; -565.45 ps in the second build). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, about 600 ps later, so no layout meets it (signoff/pending). Scan flush: SCAN PASS on the routed top's 24 chains, 43,539 bits compared | signoff_tile_10, signoff_top_9, handoff_top_1; `make scan-shift` (scan_shift_top_3) |
 | key input and result output delay | 400 ps and 500 ps | set against the mean clock arrival; in the top's sign-off slack | signoff_top_1 |
 | register-port delay, each way | 1.8 ns | as above | |
 | throughput | at most 2.0 cycles per lookup | 1.651 | bench `+test=workload` (signoff_tile_1 and `make ci`) |
@@ -35,8 +35,8 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | tile clock insertion and skew | (own figure) | repaired eighth build: 336.7 ps insertion and 82.0 ps skew at SS, 49.8 ps of port skew; clock slew 58.5 ps at TT against 60 ps (met; 71.5 ps on 6 pins in the fifth build, 97.3 ps on 24 in the fourth) | signoff_tile_10, signoff_tile_7 |
 | top tile-clock lead | tile pins early by the tile's insertion delay | fourth build's tree on the signed-off tile's 336.7 ps: tile pins 331.5 to 338.3 ps before the register mean of 608.1 ps at WC, behind a root chain of 11 BUFx4 (third build: 332.0 to 338.9 ps on 336.8 ps) | top_cts_7 (4_top_clock_plan.rpt), top_cts_6, runs/top_cts_plan.rst |
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 24.8 ps and response registers within 23.7 ps of their common mean at WC (met; 59.6 and 74.5 ps in targets_2) | `make targets` on the top's tree and the fifth build's routed tile (targets_3) |
-| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile, repaired eighth build: 0.60%, 49.98 mW on the workload (eighth build before its repair: 0.61%) (third build: VDD 0.65%, VSS 0.55%) (0.38% and 0.42% in the second build, before the rails' cuts were spaced to 0.54 um). Top as built: VDD 8.61% at u_tile_2, VSS 7.11% at u_tile_3 (miss), 236.4 mW. Top with the new grid on a copy of the routed top, not routed again (estimate): VDD 1.02%, VSS 1.20% | signoff_tile_10, signoff_tile_8, signoff_tile_6, signoff_top_6, top_grid_1 (runs/top_grid_1.rst) |
-| ECO for the kit's late release | no banned cell, 90% of cells in place, every target met | not run on a signed-off database. The tile's ECO stage (`make late-eco-tile`), its own checks with their bad-input cases and its sign-off configuration (signoff/lpm_tile_eco.toml) are written and were tried on a copy of the third build with banned cells seeded (late_eco_trial_1). The late kit's run-time copy is built (`make late-kit`); on the late rules, setup falls by 31 ps at each level (tile -34.5 ps, top -116.0 ps); banned instances: tile 0, top 69 SLVT scan flops put there by a repair's Vt swap, which the flow now undoes after every repair | late_kit_1, late_kit_count_1, late_margin_tile_1, late_margin_top_1 (runs/late_kit_margin.rst) |
+| static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile, repaired eighth build: 0.60%, 49.98 mW on the workload (eighth build before its repair: 0.61%) (third build: VDD 0.65%, VSS 0.55%) (0.38% and 0.42% in the second build, before the rails' cuts were spaced to 0.54 um). Top, second build: VDD 8.61% at u_tile_2, VSS 7.11% at u_tile_3 (miss), 236.4 mW. Top, fourth build with the new grid: 1.41% (9.85 mV), 236.27 mW (met; partial run signoff_top_10); the flow's own drop analysis reads 11.37% and 10.72% worst on it, not traced (top_final_5). Top with the new grid on a copy of the routed top, not routed again (estimate): VDD 1.02%, VSS 1.20% | signoff_tile_10, signoff_tile_8, signoff_tile_6, signoff_top_6, top_grid_1 (runs/top_grid_1.rst), signoff_top_10, top_final_5 |
+| ECO for the kit's late release | no banned cell, 90% of cells in place, every target met | tile, on its signed-off database: 0 banned instances (the frozen tile had none), 99.99% of standard cells in place, 0.82% SLVT, setup +9.24 ps and hold +3.42 ps on the late kit; sign-off fails only on clock slew: 62.5 ps at TT on 8 pins (signoff_tile_eco_1), and 63.3 ps on 9 pins of the same leaf after the late stage bounded clock nets at 60 ps at WC before and after its route (late_eco_tile_3, signoff_tile_eco_2): the flow reads that leaf under 60 ps before the metal fill. Top: needs the top's signed-off database; banned instances on the third build's routed top: 69 SLVT scan flops from a repair's Vt swap, which the flow now undoes after every repair. On the late rules, setup fell by 31 ps at each level before repair (late_margin_tile_1, late_margin_top_1) | late_eco_tile_1, late_eco_tile_3, late_eco_checks_1, signoff_tile_eco_1, signoff_tile_eco_2, late_kit_count_1 (runs/late_eco_tile_1.rst, runs/late_kit_margin.rst) |
 | sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS, 28 checks pass, on the eighth build after its repair stage (the same build failed on hold and data slew before it, signoff_tile_8). Top: not signed off; its last whole run is that of the second build (SIGNOFF FAIL), and gatesim has since passed (signoff_top_8) | signoff_tile_10, signoff_tile_8, signoff_top_3; runs/tile_eco_8.rst, runs/top_signoff_1.rst |
 
 `QUEUE_DEPTH` is 8, the depth whose tile comes nearest 22,000 cells (10,893 at 2, 14,823 at 4, 22,390 at 8; runs/tile_synthesis_depth.rst). The cycle model set 8 lookup contexts per lane group (doc/model.rst). The top's 50,190 cells are 2.8 times the first estimate of 18,000; the specification's size section gives the count by unit and the reason, and plans the top at 50,000.
@@ -54,14 +54,15 @@ Closed:
 - the outline, fixed at RTL freeze in both flows, which stop when the outline they compute differs from it;
 - the late kit's run-time copy (`make late-kit`, its bad-input case in tests/cases/late_kit_bad) and the frozen design's measured cost on it (runs/late_kit_margin.rst);
 - the top's tree stage with a hold chain at each data port short of the margin, since the port budgets' reference register gets no common-path credit (runs/top_port_hold.rst), which took the tree-stage hold repair from a stall at -49.95 ps to the 15 ps margin in 14 minutes; the top's third build through its tree, global route and detailed route on the routed views of the tile's fifth build: register mean 608.6 ps at WC, setup -14.45 ps on one endpoint after the global route's repair, no overflow, and 0 routing violations after 2 h 7 min on 6 threads (top_cts_6, top_grt_5, top_drt_5).
+- the top's fourth build on the signed-off tile's views: port buffers moved to their pins after global placement, so that the register-port outputs no longer miss slew (runs/top_build_4.rst); tree stage with setup misses only at 9 scan outputs (top_cts_7), global route with no overflow (top_grt_6) and detailed route with no violation in 1 h 13 min on 10 threads (top_drt_6). Its partial sign-off run passes LVS (the short through u_tile_1 of the second build is gone), the macro check (the tile cell is the final tile's), clock slew, capacitance, routing, constraints and exceptions, and the levels check (signoff_top_9), and a second partial run passes the grid, power and IR drop at 1.41% against 2% with the new grid (signoff_top_10; 8.61% in the second build);
 
 Open, each with its figure in signoff/pending or above:
 
 - The tile's hold at FF is met by 0.83 ps only (signoff_tile_10). Flat timing, where hold inside a block reads a few picoseconds worse than alone, has not run on it.
-- The top's third build has been extracted only by the flow (top_ext_1: setup -31.97 ps, hold +7.04 ps, 202 slew violators, the register-port outputs worst at 872.7 ps, whose port buffers were placed up to 256 um from their pins) and has no sign-off run. Until it is, signoff_top_3's misses stand: setup -85.9 ps on 531 endpoints, hold -4.4 ps, slew on 733 pins and capacitance on 35, clock slew 234.0 ps at TT, the LVS short and the macro check from routing on an older tile view, the RTL comparison (runs/top_rtl_check.rst), IR drop 8.61% and 7.11% (1.02% and 1.20% estimated with the new grid, top_grid_1), and DRC with no verdict. The scan outputs carry the key inputs' 500 ps budget in func while the tile reserves 600 ps outside its own, which leaves the top's wires from a tile's scan output to the south edge almost nothing (doc/design_review.rst).
+- The top's fourth build has had a partial sign-off run only (signoff_top_9; design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, power, IR and DRC not run on it). It misses setup by 2.72 ps on 3 endpoints inside the top, output setup by 21.1 ps at scan_out[3], hold by 9.95 ps on 2 port paths, and data slew on 196 pins at SS (the scan enable tree's inputs worst at 459.3 ps). Its grid check failed on 4,492 supply pins of held clock buffers, which the final report's global_connect skipped; the final stage now releases them (flow/lpm_top/final_report_pre.tcl), and the grid passes (signoff_top_10). The top's repair stage on the routed database, which reads sign-off's func constraints, is written and has not run on this build. IR drop is met at 1.41% with the new grid (signoff_top_10). The RTL-comparison and DRC rows in signoff/pending still carry the second build's figures. The scan outputs carry the key inputs' 500 ps budget in func while the tile keeps 400 ps inside its own, which leaves the top's wires from a far tile's scan output to the south edge about 70 ps (doc/design_review.rst).
 - The top's shift mode misses setup on scan_en's paths into the reg_clk chain by 565.45 ps (handoff_top_1). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, so no layout meets it. Timing that branch against reg_clk fails sign-off's constrained check (top_early_3). A reg_clk register that retimes scan_en for that chain is left to try.
-- Flat timing fails on the second build (flat_timing_2); it has not run on the third.
-- The late kit's ECO of the tile ran on the signed-off tile (late_eco_tile_1): no banned instance (the frozen tile had none), 99.99% of standard cells in place, 0.82% SLVT, each check failing on its bad input (late_eco_checks_1). Its sign-off failed only on clock slew, 62.5 ps at TT on 8 pins of one leaf, because the route of every net moved that leaf's wires after the clock resize (signoff_tile_eco_1, runs/late_eco_tile_1.rst); the late stage now holds clock nets to 60 ps at WC before and after its route, with a second pass that sizes clock drivers when the route leaves one over (late_eco_tile_3). The top's late ECO needs the top's signed-off database and has run only on a small made-up database. The top's hand-off views were last built on its second build (handoff_top_1).
+- Flat timing fails on the second build (flat_timing_2); it has not run on the third or fourth.
+- The late kit's ECO of the tile ran on the signed-off tile (late_eco_tile_1): no banned instance (the frozen tile had none), 99.99% of standard cells in place, 0.82% SLVT, each check failing on its bad input (late_eco_checks_1). Its sign-off failed only on clock slew, 62.5 ps at TT on 8 pins of one leaf, because the route of every net moved that leaf's wires after the clock resize (signoff_tile_eco_1, runs/late_eco_tile_1.rst); the late stage now holds clock nets to 60 ps at WC before and after its route, with a second pass that sizes clock drivers (late_eco_tile_3), and its sign-off still reads 63.3 ps at TT on 9 pins of that leaf, whose driver the flow, reading it under 60 ps before the metal fill, never resized (signoff_tile_eco_2; the row lpm_tile_eco:clocks:slew/* in signoff/pending). The top's late ECO needs the top's signed-off database and has run only on a small made-up database. The top's hand-off views were last built on its second build (handoff_top_1).
 
 ## Tools
 
