@@ -14,7 +14,7 @@ The RTL is frozen at commit 932ac6f, with the last changes that review cases cal
 
 ## Targets
 
-Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The tile's figures come from its eighth build (tile_build_8, flow of commit 17b0175) after its repair stage (tile_eco_9, flow of commit 21e13a3), of the RTL of commit 932ac6f with the queue check's change of accfb23. The top's figures come from its fourth build (top_place_10 to top_drt_6, flow of commit 21e13a3 to 289fc20) on the signed-off tile's views, and from the partial sign-off run signoff_top_9; rows that name the second build (signoff_top_1, signoff_top_3, flat_timing_2) have not been measured again. runs/runs.csv gives the commit of each run, and the README's figures stand as of commit __README_COMMIT__.
+Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The tile's figures come from its eighth build (tile_build_8, flow of commit 17b0175) after its repair stage (tile_eco_9, flow of commit 21e13a3), of the RTL of commit 932ac6f with the queue check's change of accfb23. The top's figures come from its fourth build (top_place_10 to top_drt_6, flow of commit 21e13a3 to 289fc20) on the signed-off tile's views, and from the partial sign-off run signoff_top_9; rows that name the second build (signoff_top_1, signoff_top_3, flat_timing_2) have not been measured again. runs/runs.csv gives the commit of each run, and the README's figures stand as of commit de21ad9.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figur
 | top tile-clock lead | tile pins early by the tile's insertion delay | fourth build's tree on the signed-off tile's 336.7 ps: tile pins 331.5 to 338.3 ps before the register mean of 608.1 ps at WC, behind a root chain of 11 BUFx4 (third build: 332.0 to 338.9 ps on 336.8 ps) | top_cts_7 (4_top_clock_plan.rpt), top_cts_6, runs/top_cts_plan.rst |
 | port registers across the levels | (own figure, 30 ps from the common mean) | lane registers within 24.8 ps and response registers within 23.7 ps of their common mean at WC (met; 59.6 and 74.5 ps in targets_2) | `make targets` on the top's tree and the fifth build's routed tile (targets_3) |
 | static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile, repaired eighth build: 0.60%, 49.98 mW on the workload (eighth build before its repair: 0.61%) (third build: VDD 0.65%, VSS 0.55%) (0.38% and 0.42% in the second build, before the rails' cuts were spaced to 0.54 um). Top, second build: VDD 8.61% at u_tile_2, VSS 7.11% at u_tile_3 (miss), 236.4 mW. Top, fourth build with the new grid: 1.41% (9.85 mV), 236.27 mW (met; partial run signoff_top_10); the flow's own drop analysis reads 11.37% and 10.72% worst on it, not traced (top_final_5). Top with the new grid on a copy of the routed top, not routed again (estimate): VDD 1.02%, VSS 1.20% | signoff_tile_10, signoff_tile_8, signoff_tile_6, signoff_top_6, top_grid_1 (runs/top_grid_1.rst), signoff_top_10, top_final_5 |
-| ECO for the kit's late release | no banned cell, 90% of cells in place, every target met | tile, on its signed-off database: 0 banned instances (the frozen tile had none), 99.99% of standard cells in place, 0.82% SLVT, setup +9.24 ps and hold +3.42 ps on the late kit; sign-off fails only on clock slew: 62.5 ps at TT on 8 pins (signoff_tile_eco_1), and 63.3 ps on 9 pins of the same leaf after the late stage bounded clock nets at 60 ps at WC before and after its route (late_eco_tile_3, signoff_tile_eco_2): the flow reads that leaf under 60 ps before the metal fill. Top: needs the top's signed-off database; banned instances on the third build's routed top: 69 SLVT scan flops from a repair's Vt swap, which the flow now undoes after every repair. On the late rules, setup fell by 31 ps at each level before repair (late_margin_tile_1, late_margin_top_1) | late_eco_tile_1, late_eco_tile_3, late_eco_checks_1, signoff_tile_eco_1, signoff_tile_eco_2, late_kit_count_1 (runs/late_eco_tile_1.rst, runs/late_kit_margin.rst) |
+| ECO for the kit's late release | no banned cell, 90% of cells in place, every target met | tile, on its signed-off database: 0 banned instances (the frozen tile had none), 99.99% of standard cells in place, 0.82% SLVT, setup +12.10 ps and hold +3.62 ps on the late kit (signoff_tile_eco_2); sign-off fails only on clock slew: 62.5 ps at TT on 8 pins (signoff_tile_eco_1), and 63.3 ps on 9 pins of the same leaf after the late stage bounded clock nets at 60 ps at WC before and after its route (late_eco_tile_3, signoff_tile_eco_2): the flow reads that leaf under 60 ps before the metal fill. Top: needs the top's signed-off database; banned instances on the third build's routed top: 69 SLVT scan flops from a repair's Vt swap, which the flow now undoes after every repair. On the late rules, setup fell by 31 ps at each level before repair (late_margin_tile_1, late_margin_top_1) | late_eco_tile_1, late_eco_tile_3, late_eco_checks_1, signoff_tile_eco_1, signoff_tile_eco_2, late_kit_count_1 (runs/late_eco_tile_1.rst, runs/late_kit_margin.rst) |
 | sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS, 28 checks pass, on the eighth build after its repair stage (the same build failed on hold and data slew before it, signoff_tile_8). Top: not signed off; its last whole run is that of the second build (SIGNOFF FAIL), and gatesim has since passed (signoff_top_8) | signoff_tile_10, signoff_tile_8, signoff_top_3; runs/tile_eco_8.rst, runs/top_signoff_1.rst |
 
 `QUEUE_DEPTH` is 8, the depth whose tile comes nearest 22,000 cells (10,893 at 2, 14,823 at 4, 22,390 at 8; runs/tile_synthesis_depth.rst). The cycle model set 8 lookup contexts per lane group (doc/model.rst). The top's 50,190 cells are 2.8 times the first estimate of 18,000; the specification's size section gives the count by unit and the reason, and plans the top at 50,000.
