@@ -14,7 +14,7 @@ The RTL is frozen at commit 932ac6f, with the last changes that review cases cal
 
 ## Targets
 
-Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The tile's figures come from its eighth build (tile_build_8, flow of commit 17b0175) after its repair stage (tile_eco_9, flow of commit 21e13a3), of the RTL of commit 932ac6f with the queue check's change of accfb23. The top's figures come from its fourth build (top_place_10 to top_drt_6, flow of commit 21e13a3 to 289fc20) on the signed-off tile's views, and from the partial sign-off run signoff_top_9; rows that name the second build (signoff_top_1, signoff_top_3, flat_timing_2) have not been measured again. runs/runs.csv gives the commit of each run, and the README's figures stand as of commit de21ad9.
+Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Figures named "placed" use ideal clocks and placement parasitics; "sign-off" figures come from `signoff run` on the extracted layout. The tile's figures come from its eighth build (tile_build_8, flow of commit 17b0175) after its repair stage (tile_eco_9, flow of commit 21e13a3), of the RTL of commit 932ac6f with the queue check's change of accfb23. The top's figures come from its fourth build (top_place_10 to top_drt_6, flow of commit 21e13a3 to 289fc20) on the signed-off tile's views, and from the partial sign-off run signoff_top_9; rows that name the second build (signoff_top_1, signoff_top_3, flat_timing_2) have not been measured again. runs/runs.csv gives the commit of each run, and the README's figures stand as of commit bd4fe71.
 
 | target | specification | measured | run |
 |---|---|---|---|
