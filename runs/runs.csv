@@ -161,3 +161,5 @@ top_final_5,lpm_top,final,,,,,,,,99d4c13,final stage and GDS of top_drt_6 again 
 signoff_top_10,lpm_top,signoff (partial),,,,,,,,99d4c13,signoff run signoff/lpm_top.toml -j 8 --only grid;power;ir on top_final_5 (no sign-off: partial) in about 11 min: grid passes (7 of 7; the 4492 unconnected supply pins of signoff_top_9 are connected); power 236.27 mW; IR drop 1.41% (9.85 mV) against 2% with the fourth build's grid: nothing fails under the pending IR row; removed
 late_eco_tile_3,lpm_tile,late ECO,20.22,,3.62,,0,,,7c36591,make late-eco-tile NUM_CORES=5 LATE_ECO_FROZEN=build/lpm_tile/results/asap7/lpm_tile/eco with the 60 ps clock bound in 1 h 50 min beside the top's route: first pass 8 clock drivers and 48 cells in all; every net routed again (9978 / 1461 / 970 / ... / 0); it left hold -0.23 ps and 3 clock nets over 60 ps at WC; second pass 1 more clock driver and 5 cells; routed to 0; after it setup +20.22 ps; hold +3.62 ps; 3 clock nets still over 60 ps at WC (their drivers already the largest or not on the list)
 signoff_tile_eco_2,lpm_tile (late ECO),signoff (whole),12.10,,3.62,,0,,,99d4c13,signoff run signoff/lpm_tile_eco.toml --record -j 6 on late_eco_tile_3: SIGNOFF FAIL on clocks only; 63.3 ps at TT on 9 of 3990 register clock pins of banks[2] queue slot 4's leaf against 60 ps; setup +12.10 ps; hold +3.62 ps; power 50.05 mW; 28 checks pass (slack; electrical; lvs; routing; drc; frozen and the rest); pending row lpm_tile_eco:clocks:slew/* added
+signoff_tile_eco_3,lpm_tile (late ECO),signoff (partial),,,,,,,,de21ad9,signoff run signoff/lpm_tile_eco.toml -j 4 --only clocks after the row lpm_tile_eco:clocks:slew/* joined signoff/pending: OPEN; the row matches the 63.3 ps miss at TT on 9 pins; 5 min
+ci_trial_s12c,ci,CI trial,,,,,,,,de21ad9,git clone to /var/cache; env -i with an empty HOME; bash .ci/run: 8 passed; 0 failed; 860 s; later commits change only README.md and runs/
