@@ -135,27 +135,39 @@ include eco/eco.mk
 include flow/handoff.mk
 
 # Sign-off
-# Rebuilds both levels from the committed files to GDS, then runs the
-# sign-off command on each level and the project's own checks. It runs
-# outside CI, and goes on past a failing step (make -k) so that every
-# result is there to read.
+# Rebuilds both levels from the committed files to GDS, and the late kit's
+# ECO of each, then runs the sign-off command on each of the four
+# configurations and the project's own checks. It runs outside CI, and goes
+# on past a failing step (make -k) so that every result is there to read.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-tile signoff-top own-checks
+.PHONY: signoff signoff-tile signoff-top signoff-tile-eco signoff-top-eco own-checks
 # The tile's sign-off runs beside the top's build, which needs only the
 # tile's views.
 signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile signoff-top own-checks
+	$(MAKE) --no-print-directory -k signoff-tile-eco signoff-top-eco
 
 signoff-tile: tile-abstract
 	signoff run signoff/lpm_tile.toml --out $(SIGNOFF_OUT)/lpm_tile -j $(NUM_CORES)
 
 signoff-top: tile-abstract
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-eco
 	signoff run signoff/lpm_top.toml --out $(SIGNOFF_OUT)/lpm_top -j $(NUM_CORES)
 
 own-checks: signoff-top
 	$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state
+
+# The ECO levels, each with its own checks of the ECO's targets
+signoff-tile-eco:
+	$(MAKE) --no-print-directory late-eco-tile
+	signoff run signoff/lpm_tile_eco.toml --out $(SIGNOFF_OUT)/lpm_tile_eco -j $(NUM_CORES)
+	$(MAKE) --no-print-directory -k late-eco-checks late-eco-cases
+
+signoff-top-eco:
+	$(MAKE) --no-print-directory late-eco-top
+	signoff run signoff/lpm_top_eco.toml --out $(SIGNOFF_OUT)/lpm_top_eco -j $(NUM_CORES)
+	$(MAKE) --no-print-directory -k late-eco-top-checks late-eco-top-cases
 
 include model/model.mk
 include scripts/checks.mk

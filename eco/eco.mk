@@ -8,7 +8,7 @@ LATE_KIT_CASE     := tests/cases/late_kit_bad
 LATE_KIT_CASE_OUT := build/late_kit/case
 LATE_MARGIN_OUT   ?= build/late_kit/margin
 LATE_TILE_DB      := build/lpm_tile/results/asap7/lpm_tile/eco/6_final.odb
-LATE_TOP_DB       := build/lpm_top/results/asap7/lpm_top/base/6_final.odb
+LATE_TOP_DB       := build/lpm_top/results/asap7/lpm_top/eco/6_final.odb
 LATE_TOP_VIEWS    := build/lpm_top/tile_view
 
 LATE_KIT_STAMP    := $(LATE_KIT).stamp
@@ -138,7 +138,7 @@ LATE_ECO_LOGS     = $(TILE_WORK)/logs/asap7/lpm_tile/late
 LATE_ECO_STAMP    = $(TILE_WORK)/stamps/late/eco
 LATE_BANNED      := XOR2xp5_ASAP7_75t_* XNOR2xp5_ASAP7_75t_* MAJIxp5_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 LATE_DONT_USE    := $(TILE_DONT_USE) $(LATE_BANNED)
-LATE_ECO_INPUTS  := eco/late_kit.tcl eco/late_extract.tcl eco/late_eco_edits.tcl eco/late_swaps.tcl flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_left.awk \
+LATE_ECO_INPUTS  := eco/late_kit.tcl eco/late_extract.tcl eco/late_eco_edits.tcl eco/late_swaps.tcl eco/late_clock_split.tcl flow/lpm_tile/eco_repair.tcl flow/lpm_tile/eco_left.awk \
 	flow/lpm_tile/eco_edits.tcl flow/lpm_tile/clock_rehang.tcl flow/common/eco_repair.tcl flow/common/clock_resize.tcl flow/common/flop_vt.tcl flow/lpm_tile/global_route.tcl \
 	flow/lpm_tile/final.mk $(TILE_CONFIG) constraints/lpm_tile_func.sdc
 TILE_ORFS_LATE    = $(TILE_ORFS) FLOW_VARIANT=late PLATFORM_DIR=$(LATE_KIT) "DONT_USE_CELLS=$(LATE_DONT_USE)" \
@@ -225,7 +225,7 @@ LATE_TOP_STAMP     = $(TOP_WORK)/stamps/late/eco
 LATE_TILE_VIEWS    = $(TOP_WORK)/tile_view_late
 LATE_TOP_DONT_USE := $(TOP_DONT_USE) $(LATE_BANNED)
 LATE_TOP_INPUTS   := eco/late_kit.tcl eco/late_extract.tcl eco/late_swaps.tcl eco/late_tile_master.tcl flow/lpm_tile/eco_left.awk \
-	flow/common/eco_repair.tcl flow/common/clock_resize.tcl flow/common/flop_vt.tcl flow/lpm_top/global_route.tcl flow/lpm_top/layer_rc.tcl \
+	flow/lpm_top/eco_repair.tcl flow/common/eco_repair.tcl flow/common/clock_resize.tcl flow/common/flop_vt.tcl flow/lpm_top/global_route.tcl flow/lpm_top/layer_rc.tcl \
 	flow/lpm_top/final.mk flow/lpm_top/final_report_rc.tcl $(TOP_CONFIG) constraints/lpm_top_func.sdc
 TOP_ORFS_LATE      = $(TOP_ORFS) FLOW_VARIANT=late PLATFORM_DIR=$(LATE_KIT) TILE_VIEWS=$(LATE_TILE_VIEWS) \
 	"DONT_USE_CELLS=$(LATE_TOP_DONT_USE)"
@@ -252,7 +252,7 @@ late-eco-top: $(if $(filter command line,$(origin LATE_TOP_FROZEN)),,top-eco lat
 		LATE_DB=$(LATE_TOP_RESULTS)/source/5_route.odb LATE_RULES=$(LATE_KIT)/rcx_patterns.rules \
 			LATE_SPEF=$(LATE_TOP_RESULTS)/source/late.spef \
 			openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/late_extract.tcl > $(LATE_TOP_LOGS)/6_late_extract.log 2>&1 && \
-		$(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=source ECO_SPEF=late.spef \
+		$(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/eco_repair.tcl COMMON_DIR=$(CURDIR)/flow/common RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=source ECO_SPEF=late.spef \
 			ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 \
 			ECO_EDIT_TCL=$(CURDIR)/eco/late_swaps.tcl && \
 		left=$$(awk -f flow/lpm_tile/eco_left.awk $(LATE_TOP_LOGS)/6_eco.log) && \

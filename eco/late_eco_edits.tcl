@@ -7,3 +7,6 @@ source $::env(PROJECT_DIR)/flow/lpm_tile/eco_edits.tcl
 
 # Banned cells swapped in place
 source [file join [file dirname [info script]] late_swaps.tcl]
+
+# Wire-bound clock leaves split in two
+source [file join [file dirname [info script]] late_clock_split.tcl]

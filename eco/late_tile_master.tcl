@@ -3,8 +3,7 @@
 # The frozen top holds the frozen tile's cell, and sign-off compares each
 # macro with the LEF that the top is signed off with. The late tile's LEF is
 # read as a library of its own. Where its cell differs from the one in the
-# database, every tile instance takes it and the earlier cell goes, as in
-# flow/lpm_top/eco_tile_master.tcl.
+# database, every tile instance takes it and the earlier cell goes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc

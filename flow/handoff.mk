@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_DIR            ?= build/handoff
 HANDOFF_CORES          ?= 2
 HANDOFF_TILE_RESULTS   ?= build/lpm_tile/results/asap7/lpm_tile/eco
-HANDOFF_TOP_RESULTS    ?= build/lpm_top/results/asap7/lpm_top/base
+HANDOFF_TOP_RESULTS    ?= build/lpm_top/results/asap7/lpm_top/eco
 HANDOFF_TOP_TILE_VIEWS ?= build/lpm_top/tile_view
 
 ifeq ($(strip $(HANDOFF_DIR)),)

@@ -5,9 +5,9 @@ TILE_VIEWS    ?= build/lpm_top/tile_view
 TARGETS_STAGE ?= 6_final
 TARGETS_WORK  ?= build/targets
 
-# The final tile is the repaired one (eco variant); earlier stages are in base.
+# The final tile and top are the repaired ones (eco variant); earlier stages are in base.
 TARGETS_TILE_ODB ?= build/lpm_tile/results/asap7/lpm_tile/$(if $(filter 6_final,$(TARGETS_STAGE)),eco,base)/$(TARGETS_STAGE).odb
-TARGETS_TOP_ODB  ?= build/lpm_top/results/asap7/lpm_top/base/$(TARGETS_STAGE).odb
+TARGETS_TOP_ODB  ?= build/lpm_top/results/asap7/lpm_top/$(if $(filter 6_final,$(TARGETS_STAGE)),eco,base)/$(TARGETS_STAGE).odb
 
 # Each level runs in an OpenROAD session of its own, with the functional
 # constraints as sign-off reads them. The tile goes first, since the top

@@ -3,12 +3,13 @@ design = "design.json"
 
 [vars]
 top_results = "build/lpm_top/results/asap7/lpm_top/base"
+top_final = "build/lpm_top/results/asap7/lpm_top/eco"
 tile_views = "build/lpm_top/tile_view"
 
 [files]
 synth = "$top_results/1_2_yosys.v"
-odb = "$top_results/6_final.odb"
-gds = "$top_results/6_final.gds"
+odb = "$top_final/6_final.odb"
+gds = "$top_final/6_final.gds"
 
 # The bench's workload run drives reg_clk at 1.3 ns, faster than the 4 ns
 # that func signs off. Power and IR read the same workload with reg_clk at

@@ -148,15 +148,15 @@ $(eval $(call top_stage,route,cts,$(TOP_ROUTE_FILES) $(TOP_TILE_LIBS),do-route T
 $(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/final.mk flow/lpm_top/final_report_pre.tcl flow/lpm_top/final_report_rc.tcl $(TILE_VIEWS)/lpm_tile.gds,DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds,6_final.gds))
 
 # Repair of the routed top on its extracted parasitics (eco variant), by the
-# script that the tile's eco stage uses. Setup repair works on the worst 5%
-# of failing endpoints and the worst slack, as at global route. Top wires in
-# the band that the routed tile's obstruction adds under its north edge are
-# routed again (flow/lpm_top/eco_tile_band.tcl), and the tiles then take the
-# routed tile's cell (flow/lpm_top/eco_tile_master.tcl). Sign-off,
-# flat timing and the targets read the top from the eco variant.
+# script that the tile's eco stage uses (flow/lpm_top/eco_repair.tcl sets the
+# top's constraints and margins). Setup repair works on the worst 5% of
+# failing endpoints and the worst slack, as at global route. The top is
+# built on the signed-off tile's views, so its tile cell and obstructions
+# are already those that sign-off compares (signoff_top_9). Sign-off, flat
+# timing and the targets read the top from the eco variant.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lpm_top/eco
 TOP_ECO_FILES = $(TOP_CONFIG) flow/lpm_top/final.mk flow/lpm_top/eco_repair.tcl flow/common/eco_repair.tcl flow/common/flop_vt.tcl flow/common/clock_resize.tcl flow/lpm_top/global_route.tcl \
-	flow/lpm_top/eco_tile_band.tcl flow/lpm_top/eco_tile_master.tcl constraints/lpm_top_func.sdc $(TOP_TILE_LIBS) $(TOP_TILE_LEF)
+	constraints/lpm_top_func.sdc $(TOP_TILE_LIBS) $(TOP_TILE_LEF)
 TOP_ORFS_ECO = $(TOP_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TOP_DONT_USE)"
 
 .PHONY: top-eco
@@ -167,9 +167,7 @@ top-eco: top-final
 	else \
 		rm -f $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb && mkdir -p $(TOP_ECO_RESULTS) && \
 		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=../base COMMON_DIR=$(CURDIR)/flow/common \
-			ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 \
-			ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lpm_top/eco_tile_band.tcl && \
-		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/eco_tile_master.tcl RUN_LOG_NAME_STEM=6_eco_master && \
+			ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 && \
 		$(TOP_ORFS_ECO) DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds && \
 		echo $$hash > $(TOP_STAMPS)/eco; \
 	fi
