@@ -75,6 +75,14 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by the flow after placement"
 
+# The arbiter's fill state is a Verilog array of 16 words of 8 bits
+# (rtl/lpm_arbiter.v). Synthesis names its 128 registers as two words of 64
+# bits, fill[0][0:63] and fill[1][0:63], so that no name pairs with the
+# RTL's fill[0:15][0:7] (signoff_top_12).
+[[retimed]]
+registers = ["u_search.u_arbiter.fill*"]
+reason = "synthesis renames the arbiter's array of 16 fill words of 8 bits as two words of 64 bits"
+
 # Register port to core
 [[crossing]]
 scheme = "synchroniser"
