@@ -138,3 +138,35 @@ have not been run. The step tables then sit between ``step_length`` and the
 next-length registers of the contexts, so the next build's timing has to
 confirm that the probe loop keeps its cycle. The tile needs nothing, since
 its own comparison passes (signoff_tile_5).
+
+On the fourth build (signoff_top_12, signoff_top_13)
+----------------------------------------------------
+
+The fourth build was synthesised with the fix above. ``signoff run
+signoff/lpm_top.toml --only rtl,equiv,structure,crossings -j 3`` on its
+routed database before the repair stage (signoff_top_12) passed equiv,
+structure and crossings. In rtl, the macro inputs now all match (2,292 of
+2,292), and the registers failed on another cause::
+
+   fail registers 109 of 10045 registers' next states differ from the RTL:
+   u_search.group[0].u_group.u_queue.count[0], ... and 104 more
+   note: 140 registers of the RTL have no partner: u_search.u_arbiter.fill[1][6], ...
+   note: 140 registers of the final netlist have no partner:
+   u_search.group[0].u_group.u_queue.read_slot[0], ...
+
+In points.txt the RTL's side lists the arbiter's ``fill[0:15][0:7]`` and the
+netlist's side ``fill[0][0:63]`` and ``fill[1][0:63]``: synthesis names the
+Verilog array of 16 words of 8 bits as two words of 64 bits. The 109
+registers that differ are those that the fill state feeds (the lanes'
+``lane_valid``, the arbiter's ``bank_idle``) and the probe queues' count,
+head copy and read pointer. The check's note asks for such registers to
+keep their names or to be listed as moved. signoff/lpm_top.toml now lists
+``u_search.u_arbiter.fill*`` under ``[[retimed]]`` with that reason.
+
+The same check then passed (signoff_top_13, ``--only rtl -j 2``, 258 s):
+9,642 of 10,171 registers proved, every clock, reset and macro input
+proved, and the 529 points that the fill registers feed rest on 64 random
+runs of 20,000 cycles with no difference. The probe queues' read pointers
+pair once the fill registers are listed. Both rows lpm_top:rtl:* left
+signoff/pending. These two runs read the routed database before the repair
+stage; the whole run reads the repaired one.
