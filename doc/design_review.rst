@@ -400,3 +400,25 @@ global placement (flow/lpm_top/port_buffers.tcl), and the long net inside
 the block is buffered by the resizer. After the fourth build's tree stage,
 the only setup misses are the 9 scan outputs of the tiles' chains, down to
 -51.18 ps (top_cts_7), which the scan output budgets above explain.
+
+Four more came out of the top's repair stage and the late kit's ECO
+(runs/top_eco_3.rst, runs/late_eco_tile_4.rst). OpenROAD's repair_design
+skips every driver that a case analysis holds constant, while sign-off
+judges the slew of such nets in every mode: a repair in func mode, with
+scan_en held low, never sees the scan enable tree. The top's repair stage
+therefore reads the flow's constraints with scan_en free. Routing every
+net again after a repair moves nets that were near a limit: the top's
+stage removed the 196 slew misses it repaired on, and the new route put
+three others over, up to 357.7 ps on a 165 um two-pin net (signoff_top_15).
+The scan outputs met their 500 ps budget after the stage's Vt swaps
+(+6.69 ps at scan_out[3]), so the budgets above hold, with little to
+spare. The clock resize passes by a driver already at the largest size:
+the late kit's extra capacitance put one queue slot's leaf, driven by a
+BUFx16f, at 67.8 ps at SS and 63.3 ps at TT, which no size can mend. The
+late ECO now splits such a leaf between its driver and a twin
+(eco/late_clock_split.tcl). The port registers of the two levels, which
+were within 24.8 ps of their common mean after the third build's tree
+(targets_3), are 34.1 ps (lanes) and 36.6 ps (responses) from it on the
+routed fourth build at WC (targets_4), against 30 ps: the tile clock pins
+of tiles 0 to 2 arrive 278.3 ps after the root at WC, about 22 ps later
+than the top's register mean less the tile's insertion.

@@ -25,6 +25,6 @@ set ::env(ECO_ROUTE_ALL) 1
 # The tree stage holds every clock buffer (dont_touch, flow/lpm_top/cts_timing.tcl),
 # so that data repair stays off the clock nets, and the top's clock slew
 # passes sign-off (signoff_top_9). The clock resize of the tile's stage
-# would stop on the first held buffer (ODB-0368, top_eco_1).
+# would stop on the first held buffer (ODB-0368, top_eco_2).
 set ::env(ECO_CLOCK_RESIZE) 0
 source $::env(COMMON_DIR)/eco_repair.tcl
