@@ -72,11 +72,15 @@ set_output_delay {*}$host_edge -min 0 [get_ports {scan_out[23]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# Crossings between clk and reg_clk
-# The chains never cross between the domains. The functional crossings that
-# remain go through the same synchronizers and handshakes as in functional
-# mode, so they keep the same bound and stay out of hold.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Paths between clk and reg_clk
+# In shift the tester drives both clocks from its one 100 MHz timing
+# generator, rising edges together (doc/integration.rst, section "Test"),
+# so paths between the domains are timed for setup at the shift period, as
+# the scan enable's tree into the reg_clk chain must be. The 1 ns bound of
+# the functional crossings would count the clk registers' mean arrival in
+# scan_en's budget and no layout could meet it (runs/top_eco_3.rst). Their
+# hold is left out: the chains never cross between the domains, and the
+# test program pulses one domain at a time in a capture cycle, so no edge
+# of one clock captures data that the other launched in the same cycle.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

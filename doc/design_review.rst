@@ -422,3 +422,17 @@ were within 24.8 ps of their common mean after the third build's tree
 routed fourth build at WC (targets_4), against 30 ps: the tile clock pins
 of tiles 0 to 2 arrive 278.3 ps after the root at WC, about 22 ps later
 than the top's register mean less the tile's insertion.
+
+The shift mode's constraints held every path between ``clk`` and ``reg_clk``
+to the functional crossings' 1 ns bound, which counts from the launching
+clock's edge at its source, while ``scan_en``'s 400 ps budget counts from
+the ``clk`` registers' mean arrival, about 590 ps after that edge: its tree
+into the ``reg_clk`` chain missed by 479.6 ps at SS whatever the layout
+(signoff_top_15). In shift the tester drives both clocks from one timing
+generator, so the shift constraints now time the paths between the domains
+for setup at the 10 ns shift period, as the scan enable's tree should be
+timed, and leave their hold out, since a capture cycle pulses one domain at
+a time. Sign-off's constrained, exceptions and sdc checks pass on them, and
+shift setup reads +964.4 ps at SS (signoff_top_17). The two rules are
+written for the test program in the integration notes.
+

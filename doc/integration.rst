@@ -97,7 +97,7 @@ on every fourth M5 track from x = 331.164 to 366.876 um, in the order
 ``scan_en``. The 79 register-port pins sit at the south end of the west
 edge, on every second M4 track from y = 1.020 to 8.508 um. Each pin
 is 0.024 um wide and 0.3 um deep. The positions are those of the block's
-LEF (``lpm_top_pins.txt`` of the hand-off, handoff_top_1).
+LEF (``lpm_top_pins.txt`` of the hand-off, handoff_top_2).
 
 Clocks
 ------
@@ -120,8 +120,8 @@ balances the block's ``clk`` pin against its own registers should take the
 ============  ===========  =========  ========  ========  =========  ==============
 level         clock        registers  SS        TT        FF         run
 ============  ===========  =========  ========  ========  =========  ==============
-``lpm_top``   ``clk``      9,970      569.7 ps  427.9 ps  345.4 ps   handoff_top_1
-``lpm_top``   ``reg_clk``  239        335.8 ps  262.3 ps  221.5 ps   handoff_top_1
+``lpm_top``   ``clk``      9,915      592.9 ps  442.4 ps  355.5 ps   handoff_top_2
+``lpm_top``   ``reg_clk``  239        426.2 ps  320.9 ps  259.9 ps   handoff_top_2
 ``lpm_tile``  ``clk``      3,990      336.7 ps  258.7 ps  214.7 ps   handoff_tile_2
 ============  ===========  =========  ========  ========  =========  ==============
 
@@ -176,9 +176,26 @@ The block has 24 scan chains on ``scan_in`` and ``scan_out``, with
 22 through the top's ``clk`` registers and 23 through its ``reg_clk``
 registers. Each chain stays in one clock domain, and there is no lockup latch
 between the domains. The tile chains hold 997 or 998 flops, chains 16 to 22
-hold 1,423 or 1,424, and chain 23 holds 231 (scan_shift_2). On the routed
-top the 24 chains hold 231 to 1,424 flops, 26,157 in all
-(scan_shift_top_3).
+hold 1,423 or 1,424, and chain 23 holds 231 (scan_shift_2). On the
+repaired top of the fourth build the 24 chains hold 231 to 1,416 flops,
+26,102 in all, and a flush through every chain passes (scan_shift_top_4).
+
+Test
+~~~~
+
+The shift mode's constraints (constraints/lpm_top_shift.sdc) rest on two
+rules for the test program:
+
+* In shift, the tester drives ``clk`` and ``reg_clk`` from one 100 MHz
+  timing generator with their rising edges together. Paths between the two
+  domains, ``scan_en``'s tree into the ``reg_clk`` chain among them, are
+  then timed for setup at the shift period.
+* A capture cycle pulses one clock domain at a time. Hold between the two
+  domains is not timed in shift: the trees reach the ``clk`` registers about
+  170 ps after the ``reg_clk`` registers at SS (``lpm_top_clock_latency.txt``).
+
+``scan_en`` comes from a ``clk`` register of the chip's test controller,
+with 400 ps of the core cycle after the ``clk`` registers' mean arrival.
 
 Outline
 -------
@@ -189,7 +206,7 @@ notch is 231.75 x 139.05 um, a third of the width by half the height, from
 x = 463.50 um and y = 139.05 um, as the *Nausori-LPM outline* derives it.
 The block's placement blockage and its obstructions on M1 to M9 cover the
 notch from x = 463.536 um, on the site grid, and no cell or supply shape
-lies in it (handoff_top_1).
+lies in it (handoff_top_1; the outline and notch are unchanged in the fourth build, targets_4).
 
 The LEF's ``SIZE`` is the bounding box. Its obstructions cover M1 to M9
 over the whole outline, with the pins cut out, and leave the notch open on
@@ -203,7 +220,7 @@ the chip should route no signal over the block.
 
 The supply nets are ``VDD`` and ``VSS``, and their pins are the block's M9
 straps, 1.6 um wide and running north-south, 14 of each rail at a 50 um
-pitch (``lpm_top_pins.txt``, handoff_top_1). The straps east of the notch's
+pitch (``lpm_top_pins.txt``, handoff_top_2). The straps east of the notch's
 west edge stop at y = 138.05 um, below the notch. The chip feeds them at
 points on those straps on a 50 um grid for each rail, as a bump array above
 the block would. The block's static IR drop is held to 3% per rail from
@@ -220,9 +237,9 @@ SRAM macro counts 3 mW, 108 mW for the 36 macros.
 Inside the block, a tile's supply pins are its M6 straps, 0.288 um wide,
 24 of each rail running east-west at a 5.4 um pitch (``lpm_tile_pins.txt``,
 handoff_tile_1). The top takes them down with its M7 straps through V6
-cuts. In the handed-off top these are the core grid's M7 straps, a pair
-every 21.6 um. The denser M7 cover over each tile that the specification
-describes in section "Top-level grid" is not in this database.
+cuts: over each tile a pair of 0.544 um M7 straps every 1.344 um, which
+take the current from every M8 strap they cross (flow/lpm_top/pdn.tcl).
+The M8 straps are 1.6 um wide at a 5.2 um pitch, under the M9 straps.
 
 Hand-off views
 --------------
@@ -294,37 +311,35 @@ its LEF from the database as above.
 
 The tile's views come from its signed-off database: the eighth build after
 its repair stage (tile_eco_9, SIGNOFF PASS in signoff_tile_10), built by
-handoff_tile_2. The top's come from its second build, routed with no
-violation (top_drt_4) and finished (top_final_2), with the repaired tile of
-that time merged into its GDS (top_gds_3); its database still holds the
-tile cell of the view that it was routed on, while its timing views and SDC
-checks read the repaired tile's Liberty of that time. The top is being
-built again on the signed-off tile, and its views have not been written
-from that build. Both runs built the views from copies of those databases
-and passed their checks:
+handoff_tile_2. The top's come from its fourth build, placed and routed on
+the signed-off tile's views, after its repair stage (top_eco_3), built by
+handoff_top_2 in 12 minutes on 2 threads. Both runs built the views from
+copies of those databases and passed their checks:
 
 ==============  ========  ========  ========  ========  ========  ========
 run             setup SS  hold SS   setup TT  hold TT   setup FF  hold FF
 ==============  ========  ========  ========  ========  ========  ========
 handoff_tile_2  21.38     27.05     124.64    14.77     171.04    0.83
-handoff_top_1   -85.89    14.27     84.67     7.50      139.74    -7.77
+handoff_top_2   2.89      12.12     87.98     11.04     133.59    7.48
 ==============  ========  ========  ========  ========  ========  ========
 
 These are the func mode's worst slacks in picoseconds, alike in the
 writing session and in the check. They come from OpenSTA on the flow's
-extraction, and for the tile they equal sign-off's (signoff_tile_10). The
+extraction. For the tile they equal sign-off's (signoff_tile_10). For the
+top the worst setup path is the scan output from u_tile_0 to
+``scan_out[3]``, which sign-off reads at +6.69 ps (signoff_top_15). The
 tile is signed off; the top is not, and its misses are listed in
 signoff/pending and in the README.
 
 In the shift mode ``scan_en`` is free, so its tree is timed at the shift
 clock. The tile meets setup there with 2,455.40 ps at SS (handoff_tile_2).
-The top misses it by 565.45 ps at SS (313.11 ps at TT and 167.48 ps at
-FF, handoff_top_1). Its worst path runs from ``scan_en``, with the 400 ps
-input delay that the constraints give it since this database was built,
-through the scan enable tree to the ``SE`` pin of a ``reg_clk`` register,
-and is held to the 1 ns bound of the crossings between ``clk`` and
-``reg_clk``, which sign-off requires on every path between the two
-clocks. Hold in shift is as in func, except in the tile at SS, where
+The top's views above were written while the shift constraints still held
+paths between the two clocks to the functional crossings' 1 ns bound, and
+read setup -475.82 ps at SS there, from ``scan_en`` to the ``SE`` pin of a
+``reg_clk`` register (handoff_top_2). With the shift constraints of section
+"Test", sign-off reads setup +964.4 ps at SS in shift (signoff_top_17); the
+top's shift SDC in build/handoff is rewritten by the next ``make
+handoff-top``. Hold in shift is as in func, except in the tile at SS, where
 the shift paths leave 0.32 ps.
 
 Tile ports
@@ -384,16 +399,22 @@ pins on the east edge on M4 (``lpm_tile_pins.txt``, handoff_tile_1). Its
 LEF obstructs M1 to M6 over 1.08 to 219.51 um by 0 to 128.039 um, the box
 of its shapes, with the east-edge pins inside that box.
 
+Late kit's views
+----------------
+
+``make handoff-late-tile`` writes the same views of the late kit's ECO of
+the tile (late_eco_tile_4, SIGNOFF PASS in signoff_tile_eco_4) into
+build/handoff_late/lpm_tile, with the late kit's run-time copy as the
+platform (handoff_late_tile_1).
+
 Not yet done
 ------------
 
-* The views after the ECO for the kit's late release, which has not
-  started.
-* Sign-off of either level. The slack, IR drop and the other misses stand
-  in signoff/pending with their figures.
-* The top's setup in shift, which misses on the scan enable's paths into
-  the ``reg_clk`` registers: the scan enable tree takes more than the 1 ns
-  bound between the two clocks.
-* The tile's LEF in these views was written before the tile flow
-  obstructed the whole outline with the pins cut out. The tile's next
-  build writes that LEF, and ``make handoff-tile`` then takes it.
+* The late kit's ECO of the top and its views. The ECO stage is written
+  (``make late-eco-top``) and has not run on the fourth build.
+* Sign-off of the top. Its last whole run (signoff_top_16) is open on two
+  rows of signoff/pending: data slew on 3 pins at SS, and setup in shift
+  under the constraints of that time; the shift constraints have since
+  changed (section "Test").
+* The top's hand-off SDC for shift in build/handoff still holds the 1 ns
+  bound of that time until ``make handoff-top`` runs again.

@@ -277,6 +277,12 @@ mode         clocks                           conditions
 ``shift``    both at 100 MHz                  ``scan_en`` high
 ===========  ===============================  ========================================
 
+In shift the tester drives both clocks from one 100 MHz timing generator
+with their rising edges together, and a capture cycle pulses one domain at
+a time. The shift constraints time the paths between the domains for setup
+at the shift period and leave their hold out (*Nausori-LPM integration
+notes*, section "Test").
+
 Scan
 ----
 

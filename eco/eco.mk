@@ -262,6 +262,17 @@ late-eco-top: $(if $(filter command line,$(origin LATE_TOP_FROZEN)),,top-eco lat
 		echo $$hash > $(LATE_TOP_STAMP); \
 	fi
 
+# Late tile's hand-off views
+# As make handoff-tile writes the frozen tile's, from the late ECO's final
+# database and views, with the late kit as the platform, into a folder of
+# their own.
+HANDOFF_LATE_DIR ?= build/handoff_late
+
+.PHONY: handoff-late-tile
+handoff-late-tile: late-eco-tile-abstract
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-tile HANDOFF_DIR=$(HANDOFF_LATE_DIR) \
+		HANDOFF_TILE_RESULTS=$(LATE_ECO_RESULTS) PLATFORM_DIR=$(LATE_KIT)
+
 # Checks of the ECO's targets
 # Each runs on the ECO's final database, against the frozen one where it
 # compares, and passes only on its own PASS line (for the banned cells, a

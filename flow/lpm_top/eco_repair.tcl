@@ -19,6 +19,13 @@
 # neighbours stalled at 299 violations, and every net reached 0
 # (tile_eco_8, tile_eco_9).
 set ::env(SLEW_MARGIN) 3
+# A second pass (ECO_SOURCE ., on the first pass's own extraction) repairs
+# slew to 10% under the limit. Routing every net again in the first pass
+# moved three nets from under 320 ps to up to 357.7 ps (top_eco_3), about
+# 15%, so the nets that the second pass's route may move need the room.
+if {$::env(ECO_SOURCE) eq "."} {
+    set ::env(SLEW_MARGIN) 10
+}
 set ::env(CAP_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) 3
 set ::env(ECO_ROUTE_ALL) 1

@@ -152,10 +152,12 @@ $(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/
 # top's constraints and margins). Setup repair works on the worst 5% of
 # failing endpoints and the worst slack, as at global route. The top is
 # built on the signed-off tile's views, so its tile cell and obstructions
-# are already those that sign-off compares (signoff_top_9). Sign-off, flat
+# are already those that sign-off compares (signoff_top_9). A second pass
+# on the first pass's own extraction runs when the first leaves a miss
+# (flow/lpm_tile/eco_left.awk), as in the tile's stage. Sign-off, flat
 # timing and the targets read the top from the eco variant.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lpm_top/eco
-TOP_ECO_FILES = $(TOP_CONFIG) flow/lpm_top/final.mk flow/lpm_top/eco_repair.tcl flow/common/eco_repair.tcl flow/common/flop_vt.tcl flow/common/clock_resize.tcl flow/lpm_top/global_route.tcl \
+TOP_ECO_FILES = $(TOP_CONFIG) flow/lpm_top/final.mk flow/lpm_top/eco_repair.tcl flow/lpm_tile/eco_left.awk flow/common/eco_repair.tcl flow/common/flop_vt.tcl flow/common/clock_resize.tcl flow/lpm_top/global_route.tcl \
 	constraints/lpm_top_func.sdc $(TOP_TILE_LIBS) $(TOP_TILE_LEF)
 TOP_ORFS_ECO = $(TOP_ORFS) FLOW_VARIANT=eco "DONT_USE_CELLS=$(TOP_DONT_USE)"
 
@@ -168,6 +170,13 @@ top-eco: top-final
 		rm -f $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb && mkdir -p $(TOP_ECO_RESULTS) && \
 		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=../base COMMON_DIR=$(CURDIR)/flow/common \
 			ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 && \
+		left=$$(awk -f flow/lpm_tile/eco_left.awk $(TOP_WORK)/logs/asap7/lpm_top/eco/6_eco.log) && \
+		echo "top-eco: first pass leaves $$left" && \
+		if [ "$$left" != "no miss" ]; then \
+			$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_2 ECO_SOURCE=. ECO_SPEF=5_route_eco.spef \
+				COMMON_DIR=$(CURDIR)/flow/common ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc \
+				ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 || exit 1; \
+		fi && \
 		$(TOP_ORFS_ECO) DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds && \
 		echo $$hash > $(TOP_STAMPS)/eco; \
 	fi
