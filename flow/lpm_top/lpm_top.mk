@@ -228,8 +228,8 @@ top-picture:
 	python3 flow/lpm_tile/picture.py --def $(TOP_RESULTS)/3_place.def --lef $(TOP_PICTURE_LEFS) \
 		--png $(TOP_WORK)/reports/asap7/lpm_top/base/3_place.png --width 480
 
-# Picture of the routed top, from its final DEF
-TOP_FINAL_RESULTS ?= $(TOP_RESULTS)
+# Picture of the repaired top, from its final DEF
+TOP_FINAL_RESULTS ?= $(TOP_ECO_RESULTS)
 
 .PHONY: top-final-picture
 top-final-picture:
