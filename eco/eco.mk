@@ -256,7 +256,12 @@ late-eco-top: $(if $(filter command line,$(origin LATE_TOP_FROZEN)),,top-eco lat
 			ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 \
 			ECO_EDIT_TCL=$(CURDIR)/eco/late_swaps.tcl && \
 		left=$$(awk -f flow/lpm_tile/eco_left.awk $(LATE_TOP_LOGS)/6_eco.log) && \
-		echo "late-eco-top: the repair leaves $$left" && \
+		echo "late-eco-top: first pass leaves $$left" && \
+		if [ "$$left" != "no miss" ]; then \
+			$(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/eco_repair.tcl COMMON_DIR=$(CURDIR)/flow/common RUN_LOG_NAME_STEM=6_eco_2 \
+				ECO_SOURCE=. ECO_SPEF=5_route_eco.spef ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc \
+				ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 ECO_EDIT_TCL=$(CURDIR)/eco/late_swaps.tcl || exit 1; \
+		fi && \
 		$(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/eco/late_tile_master.tcl RUN_LOG_NAME_STEM=6_eco_master && \
 		$(TOP_ORFS_LATE) DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds && \
 		echo $$hash > $(LATE_TOP_STAMP); \
