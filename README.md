@@ -6,7 +6,16 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 The picture is the routed tile after its repair stage (tile_eco_9), drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the top level placed on the tile's views (top_place_8), and doc/img/lpm_top_congestion.png the second build's global-route congestion map (runs/top_route_1.rst).
 
-The tile is signed off: SIGNOFF PASS on the repaired eighth build (signoff_tile_10, runs/tile_eco_8.rst). The top is not signed off. Its fourth build, on the signed-off tile's views, is routed with no violation, and partial sign-off runs of its timing, layout, LVS and power checks (signoff_top_9, signoff_top_10) pass LVS, the macro check, clock slew, capacitance and IR drop (1.41%), and misses setup by 2.72 ps on 3 endpoints, a tile scan output by 21.1 ps, hold by 9.95 ps on 2 port paths, data slew on 196 pins and the shift mode's scan enable bound (runs/top_build_4.rst). This is not release 1.0.
+This is not release 1.0: the top is not signed off. The state at this commit, each figure with the run that gave it (runs/runs.csv):
+
+- Tile: SIGNOFF PASS (signoff_tile_10). Rebuilt from an empty build folder by `make tile-abstract` on 8 threads in 1 h 9 min 31 s (tile_build_9), with the same repair edits and route sequence as before, and signed off again: SIGNOFF PASS, 28 passed, setup +21.38 ps at SS, hold +0.83 ps at FF, clock slew 58.47 ps at TT, IR drop 0.604%, 49.98 mW (signoff_tile_11, 11 min).
+- Top: its last whole run is SIGNOFF OPEN on the repaired fourth build (top_eco_3; signoff_top_16, 40 min): 27 checks pass, DRC (258 rules), LVS, rtl, gatesim, mutants, clock slew 32.5 ps at TT, IR drop 1.40% (VDD) and 1.27% (VSS), 236.3 mW; func setup +10.40 ps at SS, output setup +6.69 ps, hold +5.86 ps at FF. Open in that run: data slew on 3 pins at SS (357.7 ps against 320 ps; the row lpm_top:electrical:slew/* in signoff/pending) and shift setup -479.6 ps from scan_en into the reg_clk chain under the former 1 ns bound between the clocks. The shift constraints now time clk to reg_clk for setup at 10 ns with hold left out (the tester drives both clocks from one generator, and capture pulses one domain): shift setup +964.4 ps at SS, with constrained, exceptions, sdc and crossings passing (signoff_top_17, partial run).
+- A second pass of the top's repair stage on its own extraction (96 slew buffers on 59 nets with a 10% slew margin) reached 0 routing violations, and was then lost with the build folder when the machine was shut down; it was never measured. The top has since been rebuilt from an empty build folder through its tree stage only (top_synth_5, top_cts_8, 27 min 37 s); its route, final and repair stages have not run again.
+- Own checks on the repaired fourth build: flat timing fails only at scan_out[1] from u_tile_0, tiles to top -34.3 ps (flat_timing_3, before the shift constraints changed); the targets check fails on the port registers across the levels, 34.1 ps (lanes) and 36.6 ps (responses) from their common mean at WC against 30 ps (targets_4); the scan flush passes on 24 chains, 43,210 bits (scan_shift_top_4); the four-state check passes (four_state_4).
+- Late kit's ECO: the tile's signs off (late_eco_tile_4, signoff_tile_eco_4: SIGNOFF PASS, 0 banned instances, 99.99% of standard cells in place, 0.85% SLVT, setup +17.49 ps, hold +0.36 ps, clock slew 55.0 ps at TT). The top's late ECO has not run on the design, since it needs the top's signed-off database.
+- One `make signoff` from a clean checkout has not run whole; its wall time is not known. Measured from an empty build folder: the tile to its views 1 h 10 min, its sign-off 11 min, the top to its tree 30 min; earlier runs took the top's detailed route 1 h 13 min and its repair stage 1 h 18 min on 10 threads (top_drt_6, top_eco_3), the top's sign-off 40 min, and the late tile ECO 58 min.
+
+The Targets table and the Status lists below were written at earlier commits and name the runs they come from; where they differ from the list above, the list above is newer. The README's figures stand as of this commit (the records of tile_build_9 and signoff_tile_11 on the flow of commit 86ba026).
 
 ## RTL freeze
 
@@ -62,7 +71,7 @@ Open, each with its figure in signoff/pending or above:
 - The top's fourth build has had a partial sign-off run only (signoff_top_9; design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, power, IR and DRC not run on it). It misses setup by 2.72 ps on 3 endpoints inside the top, output setup by 21.1 ps at scan_out[3], hold by 9.95 ps on 2 port paths, and data slew on 196 pins at SS (the scan enable tree's inputs worst at 459.3 ps). Its grid check failed on 4,492 supply pins of held clock buffers, which the final report's global_connect skipped; the final stage now releases them (flow/lpm_top/final_report_pre.tcl), and the grid passes (signoff_top_10). The top's repair stage on the routed database, which reads sign-off's func constraints, is written and has not run on this build. IR drop is met at 1.41% with the new grid (signoff_top_10). The RTL-comparison and DRC rows in signoff/pending still carry the second build's figures. The scan outputs carry the key inputs' 500 ps budget in func while the tile keeps 400 ps inside its own, which leaves the top's wires from a far tile's scan output to the south edge about 70 ps (doc/design_review.rst).
 - The top's shift mode misses setup on scan_en's paths into the reg_clk chain by 565.45 ps (handoff_top_1). The 1 ns bound between the clocks counts from clk's edge at the source while scan_en's budget counts from the clk registers' mean arrival, so no layout meets it. Timing that branch against reg_clk fails sign-off's constrained check (top_early_3). A reg_clk register that retimes scan_en for that chain is left to try.
 - Flat timing fails on the second build (flat_timing_2); it has not run on the third or fourth.
-- The late kit's ECO of the tile ran on the signed-off tile (late_eco_tile_1): no banned instance (the frozen tile had none), 99.99% of standard cells in place, 0.82% SLVT, each check failing on its bad input (late_eco_checks_1). Its sign-off failed only on clock slew, 62.5 ps at TT on 8 pins of one leaf, because the route of every net moved that leaf's wires after the clock resize (signoff_tile_eco_1, runs/late_eco_tile_1.rst); the late stage now holds clock nets to 60 ps at WC before and after its route, with a second pass that sizes clock drivers (late_eco_tile_3), and its sign-off still reads 63.3 ps at TT on 9 pins of that leaf, whose driver the flow, reading it under 60 ps before the metal fill, never resized (signoff_tile_eco_2; the row lpm_tile_eco:clocks:slew/* in signoff/pending). The top's late ECO needs the top's signed-off database and has run only on a small made-up database. The top's hand-off views were last built on its second build (handoff_top_1).
+- The late kit's ECO of the tile ran on the signed-off tile (late_eco_tile_1): no banned instance (the frozen tile had none), 99.99% of standard cells in place, 0.82% SLVT, each check failing on its bad input (late_eco_checks_1). Its sign-off failed only on clock slew, 62.5 ps at TT on 8 pins of one leaf, because the route of every net moved that leaf's wires after the clock resize (signoff_tile_eco_1, runs/late_eco_tile_1.rst); the late stage now holds clock nets to 60 ps at WC before and after its route, with a second pass that sizes clock drivers (late_eco_tile_3), and its sign-off still reads 63.3 ps at TT on 9 pins of that leaf, whose driver the flow, reading it under 60 ps before the metal fill, never resized (signoff_tile_eco_2; the row lpm_tile_eco:clocks:slew/* in signoff/pending). The top's late ECO needs the top's signed-off database and has not run on the design. The top's hand-off views were last built on its second build (handoff_top_1).
 
 ## Tools
 
