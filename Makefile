@@ -139,35 +139,43 @@ include flow/handoff.mk
 # ECO of each, then runs the sign-off command on each of the four
 # configurations and the project's own checks. It runs outside CI, and goes
 # on past a failing step (make -k) so that every result is there to read.
+# Each step appends its wall time to build/signoff/wall_times.txt.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_TIMES = $(SIGNOFF_OUT)/wall_times.txt
+# $(1) step name, $(2) command
+signoff_timed = @mkdir -p $(SIGNOFF_OUT); start=$$(date +%s); \
+	$(2); status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s exit $$status $$(date -u +%FT%TZ)" >> $(SIGNOFF_TIMES); exit $$status
 
 .PHONY: signoff signoff-tile signoff-top signoff-tile-eco signoff-top-eco own-checks
 # The tile's sign-off runs beside the top's build, which needs only the
-# tile's views.
+# tile's views. The late tile ECO does not: its run (about 12 GB) beside the
+# top's detailed route (35 GB) exceeded the machine's 48 GB once, and the
+# kernel stopped the route (top_route_6).
 signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile signoff-top own-checks
 	$(MAKE) --no-print-directory -k signoff-tile-eco signoff-top-eco
 
 signoff-tile: tile-abstract
-	signoff run signoff/lpm_tile.toml --out $(SIGNOFF_OUT)/lpm_tile -j $(NUM_CORES)
+	$(call signoff_timed,signoff-tile,signoff run signoff/lpm_tile.toml --out $(SIGNOFF_OUT)/lpm_tile -j $(NUM_CORES))
 
 signoff-top: tile-abstract
-	$(MAKE) --no-print-directory top-eco
-	signoff run signoff/lpm_top.toml --out $(SIGNOFF_OUT)/lpm_top -j $(NUM_CORES)
+	$(call signoff_timed,top-eco,$(MAKE) --no-print-directory top-eco)
+	$(call signoff_timed,signoff-top,signoff run signoff/lpm_top.toml --out $(SIGNOFF_OUT)/lpm_top -j $(NUM_CORES))
 
 own-checks: signoff-top
-	$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state
+	$(call signoff_timed,own-checks,$(MAKE) --no-print-directory -k flat-timing targets scan-shift four-state)
 
 # The ECO levels, each with its own checks of the ECO's targets
 signoff-tile-eco:
-	$(MAKE) --no-print-directory late-eco-tile
-	signoff run signoff/lpm_tile_eco.toml --out $(SIGNOFF_OUT)/lpm_tile_eco -j $(NUM_CORES)
-	$(MAKE) --no-print-directory -k late-eco-checks late-eco-cases
+	$(call signoff_timed,late-eco-tile,$(MAKE) --no-print-directory late-eco-tile)
+	$(call signoff_timed,signoff-tile-eco,signoff run signoff/lpm_tile_eco.toml --out $(SIGNOFF_OUT)/lpm_tile_eco -j $(NUM_CORES))
+	$(call signoff_timed,late-eco-checks,$(MAKE) --no-print-directory -k late-eco-checks late-eco-cases)
 
 signoff-top-eco:
-	$(MAKE) --no-print-directory late-eco-top
-	signoff run signoff/lpm_top_eco.toml --out $(SIGNOFF_OUT)/lpm_top_eco -j $(NUM_CORES)
-	$(MAKE) --no-print-directory -k late-eco-top-checks late-eco-top-cases
+	$(call signoff_timed,late-eco-top,$(MAKE) --no-print-directory late-eco-top)
+	$(call signoff_timed,signoff-top-eco,signoff run signoff/lpm_top_eco.toml --out $(SIGNOFF_OUT)/lpm_top_eco -j $(NUM_CORES))
+	$(call signoff_timed,late-eco-top-checks,$(MAKE) --no-print-directory -k late-eco-top-checks late-eco-top-cases)
 
 include model/model.mk
 include scripts/checks.mk

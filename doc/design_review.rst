@@ -355,13 +355,14 @@ stopped on it before the top's reset synchronizer reached the tiles
 (signoff_top_3). The check now waits for the first reset, in simulation
 only, and the same simulation passes (signoff_top_8).
 
-Three weaknesses of the implementation were found in its runs and are
-still open. In shift mode the scan enable reaches the ``reg_clk`` chain as
-a crossing from ``clk``, and the crossing's 1 ns bound counts from the clock
-edge at its source while the scan enable's budget counts from the ``clk``
-registers' mean arrival, about 600 ps later, so no layout meets it
-(handoff_top_1, top_cts_trial_3). A trial that timed that branch against
-``reg_clk`` failed sign-off's constrained check (top_early_3). The repair
+Three weaknesses of the implementation were found in its runs. In shift
+mode the scan enable reaches the ``reg_clk`` chain as a crossing from
+``clk``, and the crossing's 1 ns bound counted from the clock edge at its
+source while the scan enable's budget counts from the ``clk`` registers'
+mean arrival, about 600 ps later, so no layout met it (handoff_top_1,
+top_cts_trial_3). A trial that timed that branch against ``reg_clk``
+failed sign-off's constrained check (top_early_3); the shift constraints'
+later change, at the end of this section, closed it. The repair
 stage's detailed route sweeps the whole tile in each iteration, about 20
 minutes on 8 threads, however few nets it routes (runs/tile_eco_4.rst).
 Timing repair swaps scan flops to SLVT although the dont-use list names
