@@ -423,6 +423,16 @@ were within 24.8 ps of their common mean after the third build's tree
 routed fourth build at WC (targets_4), against 30 ps: the tile clock pins
 of tiles 0 to 2 arrive 278.3 ps after the root at WC, about 22 ps later
 than the top's register mean less the tile's insertion.
+At the tree stage of the latest build the same figures are 28.6 ps and
+29.6 ps (targets_5): the lane and response registers of the top and the
+four tiles spread over 50 to 54 ps at WC, most of it the tile's own skew,
+and the tiles' registers sit 21.2 ps (lanes) and 5.2 ps (responses) after
+the top's, because the tile clock pins lead by the tile's insertion to the
+mean of all its registers. The bar therefore leaves the route 1 to 2 ps,
+and the routed top moves its register mean 15 ps earlier than the tree
+stage estimated. Leading the tile pins by the insertion to the tile's lane
+and response registers, and estimating the tree's wires with the RC of the
+layers that the route gives them, is left to try.
 
 The shift mode's constraints held every path between ``clk`` and ``reg_clk``
 to the functional crossings' 1 ns bound, which counts from the launching
