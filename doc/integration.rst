@@ -122,7 +122,7 @@ level         clock        registers  SS        TT        FF         run
 ============  ===========  =========  ========  ========  =========  ==============
 ``lpm_top``   ``clk``      9,915      592.9 ps  442.4 ps  355.5 ps   handoff_top_2
 ``lpm_top``   ``reg_clk``  239        426.2 ps  320.9 ps  259.9 ps   handoff_top_2
-``lpm_tile``  ``clk``      3,990      336.7 ps  258.7 ps  214.7 ps   handoff_tile_2
+``lpm_tile``  ``clk``      3,990      336.7 ps  258.7 ps  214.7 ps   handoff_tile_3
 ============  ===========  =========  ========  ========  =========  ==============
 
 The top's latency is large because its tree drives the four tile clock
@@ -309,9 +309,10 @@ The top's Liberty is written from its func SDC without the drivers of the
 clock pins, which the timing model would otherwise add to every arc, and
 its LEF from the database as above.
 
-The tile's views come from its signed-off database: the eighth build after
-its repair stage (tile_eco_9, SIGNOFF PASS in signoff_tile_10), built by
-handoff_tile_2. The top's come from its fourth build, placed and routed on
+The tile's views come from its signed-off database: the build from an
+empty build folder with its repair stage (tile_build_10, SIGNOFF PASS in
+signoff_tile_12; the same figures as tile_eco_9 and signoff_tile_10),
+built by handoff_tile_3. The top's come from its fourth build, placed and routed on
 the signed-off tile's views, after its repair stage (top_eco_3), built by
 handoff_top_2 in 12 minutes on 2 threads. Both runs built the views from
 copies of those databases and passed their checks:
@@ -319,20 +320,20 @@ copies of those databases and passed their checks:
 ==============  ========  ========  ========  ========  ========  ========
 run             setup SS  hold SS   setup TT  hold TT   setup FF  hold FF
 ==============  ========  ========  ========  ========  ========  ========
-handoff_tile_2  21.38     27.05     124.64    14.77     171.04    0.83
+handoff_tile_3  21.38     27.05     124.64    14.77     171.04    0.83
 handoff_top_2   2.89      12.12     87.98     11.04     133.59    7.48
 ==============  ========  ========  ========  ========  ========  ========
 
 These are the func mode's worst slacks in picoseconds, alike in the
 writing session and in the check. They come from OpenSTA on the flow's
-extraction. For the tile they equal sign-off's (signoff_tile_10). For the
+extraction. For the tile they equal sign-off's (signoff_tile_12). For the
 top the worst setup path is the scan output from u_tile_0 to
 ``scan_out[3]``, which sign-off reads at +6.69 ps (signoff_top_15). The
 tile is signed off; the top is not, and its misses are listed in
 signoff/pending and in the README.
 
 In the shift mode ``scan_en`` is free, so its tree is timed at the shift
-clock. The tile meets setup there with 2,455.40 ps at SS (handoff_tile_2).
+clock. The tile meets setup there with 2,455.40 ps at SS (handoff_tile_3).
 The top's views above were written while the shift constraints still held
 paths between the two clocks to the functional crossings' 1 ns bound, and
 read setup -475.82 ps at SS there, from ``scan_en`` to the ``SE`` pin of a

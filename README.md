@@ -12,7 +12,7 @@ This is not release 1.0: the top is not signed off. The figures below are those 
 
 - Tile: SIGNOFF PASS, rebuilt from an empty build folder at this commit's flow (tile_build_10) and signed off (signoff_tile_12): 28 checks pass, setup +21.38 ps at SS, hold +0.83 ps at FF, clock slew 58.47 ps at TT, IR drop 0.604%, 49.98 mW. Every figure repeats tile_build_9 and signoff_tile_11.
 - Top: SIGNOFF OPEN. Its last whole run (signoff_top_16, on the repaired fourth build top_eco_3) passes 27 checks and misses only data slew on 3 pins at SS, 357.7 ps against 320 ps (signoff/pending); with the shift constraints of this commit its shift setup is +964.4 ps (signoff_top_17). That build was lost with the build folder. The top's rebuild from an empty build folder repeats its placement and tree stage exactly (top_cts_9) and did not reach the repair stage or sign-off before this commit.
-- Own checks: scan flush and four-state pass on the fourth build (scan_shift_top_4, four_state_4); targets fail on the routed fourth build at 34.1 and 36.6 ps against 30 ps for the port registers across the levels (targets_4) and pass at the latest build's tree stage with 28.6 and 29.6 ps (targets_5); flat timing fails at scan_out[1], -34.3 ps (flat_timing_3).
+- Own checks: the scan flush passes on the fourth build and the tile (scan_shift_top_4, scan_shift_tile_3), the four-state check at this commit (four_state_5); targets fail on the routed fourth build at 34.1 and 36.6 ps against 30 ps for the port registers across the levels (targets_4) and pass at the latest build's tree stage with 28.6 and 29.6 ps (targets_5); flat timing fails at scan_out[1], -34.3 ps (flat_timing_3).
 - Late kit's ECO: the tile's signs off (signoff_tile_eco_4); the top's has not run on the design.
 - One `make signoff` from a clean checkout has not run whole, and its serial path (about 6 h 40 min by the stage times in runs/runs.csv) exceeds the 6 hours it should take.
 
@@ -61,8 +61,8 @@ Closed:
 
 - the specification, interface, design review (R1 to R16), outline and integration notes in doc/, and the reference models (`make model`);
 - the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs); coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile; the mutant check catches 27 of 30 and 17 of 20 at the top (mutants_top_2) and 30 of 30 and 20 of 20 in the tile; the six top survivors are listed in doc/design_review.rst with the reason each cannot be seen at the top's ports;
-- the tile, signed off, rebuilt from an empty build folder by one make target with the same figures each time (tile_build_9, tile_build_10; signoff_tile_11, signoff_tile_12); its hand-off views, each SDC read back alone (handoff_tile_2);
-- the top's fourth build, routed and repaired (top_eco_3): every sign-off check passes on it except data slew on 3 pins (signoff_top_16), with the shift constraints of this commit (signoff_top_17); its hand-off views (handoff_top_2), scan flush (scan_shift_top_4) and four-state reset check (four_state_4);
+- the tile, signed off, rebuilt from an empty build folder by one make target with the same figures each time (tile_build_9, tile_build_10; signoff_tile_11, signoff_tile_12); its hand-off views, each SDC read back alone (handoff_tile_3), and its scan flush (scan_shift_tile_3: 4 chains, 3,990 flops, 4,138 bits compared);
+- the top's fourth build, routed and repaired (top_eco_3): every sign-off check passes on it except data slew on 3 pins (signoff_top_16), with the shift constraints of this commit (signoff_top_17); its hand-off views (handoff_top_2) and scan flush (scan_shift_top_4); the four-state reset check passes at this commit (four_state_5);
 - the late kit's run-time copy (`make late-kit`), its measured cost on the frozen design (runs/late_kit_margin.rst), and the late ECO of the tile, signed off (signoff_tile_eco_4) with its own checks passing and each seen to fail on a bad input (late_eco_checks_2);
 - the own checks (four-state reset simulation, scan flush, channel track loads, floorplan and placement checks, targets, flat timing, the repair stage's reading of its report, the late ECO's checks), each seen to fail on a bad input in tests/cases/;
 - the outline, fixed at RTL freeze in both flows, which stop when the outline they compute differs from it.
