@@ -70,7 +70,7 @@ Closed:
 Open:
 
 - The top is not signed off. Its last whole run (signoff_top_16) is SIGNOFF OPEN on data slew: 3 pins at SS up to 357.7 ps against 320 ps, three nets that the repair stage's route of every net moved over the limit (signoff/pending, runs/top_eco_3.rst). The stage's second pass with a 10% slew margin, written for this, reached 0 routing violations once and was lost with the build folder before it was measured; it has not run since.
-- The top was rebuilt from an empty build folder on the tile of tile_build_10: placement (top_place_11) and tree stage (top_cts_9, 42 min 46 s) repeat top_cts_7's figures exactly (register mean 608.1 ps at WC, 2,479 hold buffers, setup -51.18 ps at scan_out[3] only, hold +13.79 ps). Its global route and detailed route were still running when this commit was made, on a machine that took twice as long as the earlier sessions' for the same work (the tile's detailed route 54 min 44 s against 27 min 35 s), so the repair stage and the top's sign-off have not run on this build.
+- The top was rebuilt from an empty build folder on the tile of tile_build_10: placement (top_place_11) and tree stage (top_cts_9, 42 min 46 s) repeat top_cts_7's figures exactly (register mean 608.1 ps at WC, 2,479 hold buffers, setup -51.18 ps at scan_out[3] only, hold +13.79 ps). Its global route repeats top_grt_6 (top_grt_7), and its detailed route, whose first iteration left the 28,413 violations of top_drt_6 after 36 min 40 s, was still running when this commit was made (top_drt_7), on a machine that took twice as long as the earlier sessions' for the same work (the tile's detailed route 54 min 44 s against 27 min 35 s), so the repair stage and the top's sign-off have not run on this build.
 - The port registers of the two levels are 34.1 ps (lanes) and 36.6 ps (responses) from their common mean at WC against 30 ps on the routed top (targets_4). At the tree stage they are within 28.6 and 29.6 ps (targets_5), so the tree stage leaves 1 to 2 ps: the lane and response registers of the top and the four tiles spread over 50 to 54 ps at WC, most of it the tile's own skew, and the tiles' registers sit 21.2 ps (lanes) and 5.2 ps (responses) after the top's. On the routed top the register mean is 15 ps earlier (592.9 ps against 608.1 ps) and the pins of tiles 0 to 2 8 ps later than the tree stage estimated, so the offset grows past the bar. Left to try: lead the tile clock pins by the tile's insertion to its lane and response registers rather than to the mean of all its registers, and estimate the tree's wires at the tree stage with the RC of the layers that the route gives them.
 - Flat timing fails at scan_out[1], tiles to top -34.3 ps in func (flat_timing_3), where sign-off of the top alone reads the scan outputs +6.69 ps: the scan outputs carry the key inputs' 500 ps budget while the tile keeps its own, which leaves the top's wires from a far tile's scan output little of the cycle (doc/design_review.rst). The tile's hold at FF is met by 0.83 ps, and flat timing reads +0.9 ps inside the tiles.
 - The late top ECO has not run on the design, since it needs the top's signed-off database.
