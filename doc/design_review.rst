@@ -434,6 +434,33 @@ stage estimated. Leading the tile pins by the insertion to the tile's lane
 and response registers, and estimating the tree's wires with the RC of the
 layers that the route gives them, is left to try.
 
+The latest build measures where the offset comes from (top_grt_targets_1,
+targets_6, ``make top-grt-targets``). On the global-route estimate under
+the flow's layer RC, the database that the route stage repaired on, the
+port registers are within 26.6 ps (lanes) and 24.0 ps (responses) of their
+common mean at WC, and the tiles' registers sit 6.6 ps after and 6.0 ps
+before the top's. The extraction of the same routed database, before the
+repair stage, reads 35.8 and 38.9 ps, with the tiles' registers 32.3 and
+18.9 ps after the top's. The top's register mean falls from 638.7 ps to
+590.7 ps, the pins of tiles 0 to 2 from 300.0 ps to 281.0 ps and tile 3's
+from 296.9 ps to 258.6 ps: the clock nets' extracted capacitance is 0.697 of the estimate on the register tree and
+0.806 on the tile clock feeds (scripts/clock_cap_compare.py). The layer RC
+was fitted on signal nets in the middle of the top cell, with the vias'
+share folded in (runs/top_rc_correlation.rst), and it overstates the clock
+nets, the register tree more than the feeds. The tree stage balances on
+its own placement estimate (the clock wires at the platform's M5 figures,
+flow/lpm_top/cts_plan.tcl): register mean 608.1 ps, tile pins 269.8 ps on
+tiles 0 to 2 and 276.6 ps on tile 3 (top_cts_9), so against the
+extraction it puts the register mean 17 ps late and the pins of tiles 0 to
+2 11 ps early. One factor on every clock wire cannot mend both: the trunks
+that feed the tiles keep 0.81 of their estimated capacitance in all (0.56
+to 0.97 by net) while the register tree's nets keep 0.70. The fix that follows is a
+clock-net RC fitted on this extraction for each kind of clock net (the
+register tree's nets, the tile trunks), used by the tree stage to place the
+tile pins, so that the offset that the tree builds is the one that the
+extraction reads. It needs the
+top rebuilt from its tree stage and has not been made.
+
 The shift mode's constraints held every path between ``clk`` and ``reg_clk``
 to the functional crossings' 1 ns bound, which counts from the launching
 clock's edge at its source, while ``scan_en``'s 400 ps budget counts from

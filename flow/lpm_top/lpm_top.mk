@@ -218,6 +218,28 @@ top-congestion:
 	python3 scripts/congestion_map.py --map $(CONGESTION_DIR)/lpm_top.csv --outlines $(CONGESTION_DIR)/lpm_top.outlines \
 		--png $(CONGESTION_DIR)/lpm_top.png --width 480 $(CONGESTION_REGIONS)
 
+# Port-register targets on the global-route estimate
+# The route stage repairs on the flow's layer RC; sign-off reads the
+# extraction. This writes the estimate's SPEF beside a link to the
+# global-route database, runs the targets on it with the routed tile, and
+# compares the clock nets' capacitance with the base final stage's
+# extraction of the same build (scripts/clock_cap_compare.py).
+GRT_ESTIMATE_DIR = $(TOP_WORK)/grt_estimate
+
+.PHONY: top-grt-targets
+top-grt-targets:
+	@test -f $(TOP_RESULTS)/5_1_grt.odb || { echo "top-grt-targets: no $(TOP_RESULTS)/5_1_grt.odb" >&2; exit 1; }
+	rm -rf $(GRT_ESTIMATE_DIR) && mkdir -p $(GRT_ESTIMATE_DIR)
+	ln -s $(abspath $(TOP_RESULTS))/5_1_grt.odb $(GRT_ESTIMATE_DIR)/5_1_grt.odb
+	$(TOP_ORFS) run RUN_SCRIPT=scripts/grt_estimate_spef.tcl RUN_LOG_NAME_STEM=grt_estimate_spef WORK_HOME=$(GRT_ESTIMATE_DIR)/work \
+		GRT_ODB=$(TOP_RESULTS)/5_1_grt.odb GRT_SDC=$(TOP_RESULTS)/5_1_grt.sdc GRT_SPEF_OUT=$(GRT_ESTIMATE_DIR)/5_1_grt.spef \
+		> $(GRT_ESTIMATE_DIR)/spef.log 2>&1
+	@test -s $(GRT_ESTIMATE_DIR)/5_1_grt_WC.spef || { echo "top-grt-targets: no estimate SPEF written" >&2; exit 1; }
+	ln -s 5_1_grt_WC.spef $(GRT_ESTIMATE_DIR)/5_1_grt.spef
+	$(MAKE) --no-print-directory targets TARGETS_TOP_ODB=$(GRT_ESTIMATE_DIR)/5_1_grt.odb TARGETS_WORK=$(GRT_ESTIMATE_DIR)/targets
+	@test -f $(TOP_RESULTS)/6_final.spef || { echo "top-grt-targets: no $(TOP_RESULTS)/6_final.spef to compare the clock nets with" >&2; exit 1; }
+	python3 scripts/clock_cap_compare.py $(GRT_ESTIMATE_DIR)/5_1_grt_WC.spef $(TOP_RESULTS)/6_final.spef
+
 # Placement picture, 480 pixels wide
 TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) \
 	$(TILE_VIEWS)/lpm_tile.lef
