@@ -4,19 +4,19 @@ Nausori-LPM is the switch's route lookup engine. It finds the longest matching p
 
 ![Routed lpm_tile: SRAM macros grey, flops blue, other cells green](doc/img/lpm_tile_final.png)
 
-The picture is the routed tile after its repair stage (tile_build_10), drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the top placed on the tile's views in the latest build (top_place_11, `make top-picture`). doc/img/lpm_top_final.png is the last routed top that was drawn, the second build after its detailed route (top_drt_4); the repaired fourth build (top_eco_3) was not drawn before its build folder was lost.
+The picture is the routed tile after its repair stage (tile_build_10), drawn from its final DEF by flow/lpm_tile/picture.py: eight bank macros along the north edge, the logic in the southern strip and the bank channels, and the pins in the southeast. doc/img/lpm_top_place.png shows the top placed on the tile's views in the latest build (top_place_11, `make top-picture`). doc/img/lpm_top_final.png is the routed top of the latest build after the first pass of its repair stage (top_eco_4, drawn from the final DEF of top_final_7 by `make top-final-picture`): the four tiles and the four next-hop SRAMs grey, the top's logic between the western tiles and the eastern tile.
 
 ## Release state
 
 This is not release 1.0: the top is not signed off. The figures below are those of the commit named in the last line of this section, each with the run that gave it (runs/runs.csv, which gives each run's commit).
 
 - Tile: SIGNOFF PASS, rebuilt from an empty build folder at this commit's flow (tile_build_10) and signed off (signoff_tile_12): 28 checks pass, setup +21.38 ps at SS, hold +0.83 ps at FF, clock slew 58.47 ps at TT, IR drop 0.604%, 49.98 mW. Every figure repeats tile_build_9 and signoff_tile_11.
-- Top: SIGNOFF OPEN. Its last whole run (signoff_top_16, on the repaired fourth build top_eco_3) passes 27 checks and misses only data slew on 3 pins at SS, 357.7 ps against 320 ps (signoff/pending); with the shift constraints of this commit its shift setup is +964.4 ps (signoff_top_17). That build was lost with the build folder. The top's rebuild from an empty build folder repeats its placement and tree stage exactly (top_cts_9) and did not reach the repair stage or sign-off before this commit.
-- Own checks: the scan flush passes on the fourth build and the tile (scan_shift_top_4, scan_shift_tile_3), the four-state check at this commit (four_state_5); targets fail on the routed fourth build at 34.1 and 36.6 ps against 30 ps for the port registers across the levels (targets_4) and pass at the latest build's tree stage with 28.6 and 29.6 ps (targets_5); flat timing fails at scan_out[1], -34.3 ps (flat_timing_3).
+- Top: SIGNOFF OPEN. Its last whole run (signoff_top_16, on the repaired fourth build top_eco_3) passes 27 checks and misses only data slew on 3 pins at SS, 357.7 ps against 320 ps (signoff/pending); with the shift constraints of this commit its shift setup is +964.4 ps (signoff_top_17). The top rebuilt from an empty build folder on the flow of this commit repeats that build through the first pass of its repair stage: the same 288 edits and, on the stage's own extraction, setup -4.24 ps, hold +4.98 ps and the same 3 slew pins up to 357.67 ps (top_drt_8, top_eco_4). The stage's second pass, with a 10% slew margin, was still routing at this commit, and sign-off has not run on the rebuilt top.
+- Own checks: the scan flush passes on the fourth build and the tile (scan_shift_top_4, scan_shift_tile_3), the four-state check at this commit (four_state_5); targets fail on the rebuilt top after the first repair pass at 34.1 and 36.6 ps against 30 ps for the port registers across the levels (targets_7, the figures of targets_4), while the global-route estimate that the route stage repaired on reads 26.6 and 24.0 ps (top_grt_targets_1): the clock nets' extracted capacitance is 0.70 of the flow's estimate on the register tree and 0.81 on the tile feeds; flat timing fails at scan_out[1], -34.3 ps in func at SS, and passes at FF and in shift on the rebuilt top (flat_timing_4, the func figures of flat_timing_3).
 - Late kit's ECO: the tile's signs off (signoff_tile_eco_4); the top's has not run on the design.
 - One `make signoff` from a clean checkout has not run whole, and its serial path (about 6 h 40 min by the stage times in runs/runs.csv) exceeds the 6 hours it should take.
 
-The README's figures stand as of commit 700d95d, whose build stages are those of 6b5c263, on which the latest runs started; the commits after it change records and documents only.
+The README's figures stand as of commit 3353dd3, whose build stages are those of 6b5c263, on which the latest runs started; the commits after it change records and documents only.
 
 ## RTL freeze
 
@@ -45,8 +45,8 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. "Sign
 | clock slew | 60 ps at TT | tile 58.47 ps; top 32.5 ps | yes | signoff_tile_12, signoff_top_16 |
 | data slew | 320 ps at SS | tile: no violator; top: 3 pins over, worst 357.7 ps (signoff/pending) | no | signoff_tile_12, signoff_top_16 |
 | tile clock insertion | (own figure) | 336.7 ps at WC to the mean of 3,990 registers | | tile_abstract_9, tile_build_10 |
-| port registers across the levels | (own figure, within 30 ps of their common mean) | routed fourth build: lanes 34.1 ps, responses 36.6 ps at WC (30.7 and 35.4 ps at BC); the latest tree stage (top_cts_9): 28.6 and 29.6 ps at WC, 27.7 and 28.5 ps at BC | no (routed) | targets_4, targets_5 |
-| flat timing of both levels | (own check) | func setup: top to tiles +281.3 ps, tiles to top -34.3 ps at scan_out[1] from u_tile_0, inside the tiles +21.6 ps, inside the top +10.4 ps; hold +0.9 ps inside the tiles at FF; its shift figures predate the shift constraints of this commit | no | flat_timing_3 |
+| port registers across the levels | (own figure, within 30 ps of their common mean) | latest build after the first repair pass: lanes 34.1 ps, responses 36.6 ps at WC (30.7 and 35.4 ps at BC), the figures of the fourth build (targets_4); before the repair stage 35.8 and 38.9 ps (targets_6); on the global-route estimate 26.6 and 24.0 ps, at the tree stage 28.6 and 29.6 ps | no (routed) | targets_7, targets_6, top_grt_targets_1, targets_5 |
+| flat timing of both levels | (own check) | func setup: top to tiles +281.3 ps, tiles to top -34.3 ps at scan_out[1] from u_tile_0, inside the tiles +21.6 ps, inside the top +10.4 ps; hold +0.9 ps inside the tiles at FF; shift setup +964.4 ps at SS and +983.0 ps at FF, shift hold +9.5 ps and +0.9 ps | no | flat_timing_4 |
 | static IR drop per rail | 3% (1.0% tile, 2.0% top) | tile 0.604%; top 1.40% (VDD), 1.27% (VSS) | yes | signoff_tile_12, signoff_top_16 |
 | power on the workload | (reported) | tile 49.98 mW; top 236.3 mW | | signoff_tile_12, signoff_top_16 |
 | routing, DRC, LVS | clean | tile clean; top clean (DRC 258 rules in 2404 s) | yes | signoff_tile_12, signoff_top_16 |
@@ -63,18 +63,20 @@ Closed:
 - the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs); coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile; the mutant check catches 27 of 30 and 17 of 20 at the top (mutants_top_2) and 30 of 30 and 20 of 20 in the tile; the six top survivors are listed in doc/design_review.rst with the reason each cannot be seen at the top's ports;
 - the tile, signed off, rebuilt from an empty build folder by one make target with the same figures each time (tile_build_9, tile_build_10; signoff_tile_11, signoff_tile_12); its hand-off views, each SDC read back alone (handoff_tile_3), and its scan flush (scan_shift_tile_3: 4 chains, 3,990 flops, 4,138 bits compared);
 - the top's fourth build, routed and repaired (top_eco_3): every sign-off check passes on it except data slew on 3 pins (signoff_top_16), with the shift constraints of this commit (signoff_top_17); its hand-off views (handoff_top_2) and scan flush (scan_shift_top_4); the four-state reset check passes at this commit (four_state_5);
+- the top rebuilt from an empty build folder on the flow of this commit, through the first pass of its repair stage, with the fourth build's edits and figures at every stage (top_place_11, top_cts_9, top_grt_7, top_drt_8, top_eco_4); flat timing of both levels passes in shift on it (flat_timing_4);
+- the cause of the port registers' routed miss, measured on that build: the flow's clock-net capacitance estimate against the extraction (top_grt_targets_1, targets_6);
 - the late kit's run-time copy (`make late-kit`), its measured cost on the frozen design (runs/late_kit_margin.rst), and the late ECO of the tile, signed off (signoff_tile_eco_4) with its own checks passing and each seen to fail on a bad input (late_eco_checks_2);
 - the own checks (four-state reset simulation, scan flush, channel track loads, floorplan and placement checks, targets, flat timing, the repair stage's reading of its report, the late ECO's checks), each seen to fail on a bad input in tests/cases/;
 - the outline, fixed at RTL freeze in both flows, which stop when the outline they compute differs from it.
 
 Open:
 
-- The top is not signed off. Its last whole run (signoff_top_16) is SIGNOFF OPEN on data slew: 3 pins at SS up to 357.7 ps against 320 ps, three nets that the repair stage's route of every net moved over the limit (signoff/pending, runs/top_eco_3.rst). The stage's second pass with a 10% slew margin, written for this, reached 0 routing violations once and was lost with the build folder before it was measured; it has not run since.
-- The top was rebuilt from an empty build folder on the tile of tile_build_10: placement (top_place_11) and tree stage (top_cts_9, 42 min 46 s) repeat top_cts_7's figures exactly (register mean 608.1 ps at WC, 2,479 hold buffers, setup -51.18 ps at scan_out[3] only, hold +13.79 ps). Its global route repeats top_grt_6 (top_grt_7), and its detailed route, whose first iteration left the 28,413 violations of top_drt_6 after 36 min 40 s, was still running when this commit was made (top_drt_7), on a machine that took twice as long as the earlier sessions' for the same work (the tile's detailed route 54 min 44 s against 27 min 35 s), so the repair stage and the top's sign-off have not run on this build.
-- The port registers of the two levels are 34.1 ps (lanes) and 36.6 ps (responses) from their common mean at WC against 30 ps on the routed top (targets_4). At the tree stage they are within 28.6 and 29.6 ps (targets_5), so the tree stage leaves 1 to 2 ps: the lane and response registers of the top and the four tiles spread over 50 to 54 ps at WC, most of it the tile's own skew, and the tiles' registers sit 21.2 ps (lanes) and 5.2 ps (responses) after the top's. On the routed top the register mean is 15 ps earlier (592.9 ps against 608.1 ps) and the pins of tiles 0 to 2 8 ps later than the tree stage estimated, so the offset grows past the bar. Left to try: lead the tile clock pins by the tile's insertion to its lane and response registers rather than to the mean of all its registers, and estimate the tree's wires at the tree stage with the RC of the layers that the route gives them.
-- Flat timing fails at scan_out[1], tiles to top -34.3 ps in func (flat_timing_3), where sign-off of the top alone reads the scan outputs +6.69 ps: the scan outputs carry the key inputs' 500 ps budget while the tile keeps its own, which leaves the top's wires from a far tile's scan output little of the cycle (doc/design_review.rst). The tile's hold at FF is met by 0.83 ps, and flat timing reads +0.9 ps inside the tiles.
+- The top is not signed off. Its last whole run (signoff_top_16) is SIGNOFF OPEN on data slew: 3 pins at SS up to 357.7 ps against 320 ps, three nets that the repair stage's route of every net moved over the limit (signoff/pending, runs/top_eco_3.rst). The stage's second pass with a 10% slew margin, written for this, reached 0 routing violations once and was lost with the build folder before it was measured; on the rebuilt top it started after the first pass (top_eco_4) and had not finished at this commit.
+- The top was rebuilt from an empty build folder on the tile of tile_build_10: placement (top_place_11) and tree stage (top_cts_9) repeat top_cts_7's figures exactly, its global route repeats top_grt_6 (top_grt_7), and its detailed route, restarted from the saved global-route database, repeats top_drt_6's violation counts to 0 (top_drt_8, 2 h 20 min on this machine against 1 h 13 min on an earlier one). The first pass of its repair stage (top_eco_4, 1 h 59 min on 14 threads, peak 37.0 GB) makes the same 288 edits as top_eco_3 and reads the same figures on its own extraction, so signoff_top_16's verdict stands for this build but has not been run on it. The second pass was routing when this commit was made.
+- The port registers of the two levels are 34.1 ps (lanes) and 36.6 ps (responses) from their common mean at WC against 30 ps on the routed and repaired top (targets_4, targets_7). The cause is measured (top_grt_targets_1, targets_6; doc/design_review.rst): on the global-route estimate under the flow's layer RC they read 26.6 and 24.0 ps, and the extraction of the same routed database puts the top's register mean 48.0 ps earlier (590.7 ps against 638.7 ps) but the pins of tiles 0 to 2 only 19.0 ps earlier, since the clock nets' extracted capacitance is 0.70 of the estimate on the register tree and 0.81 on the trunks to the tiles. The tree stage's own estimate sits between the two (register mean 608.1 ps). The fix, a clock-net RC fitted on the extraction for each kind of clock net and used by the tree stage to place the tile pins, needs the top rebuilt from its tree stage and has not been made.
+- Flat timing fails at scan_out[1], tiles to top -34.3 ps in func (flat_timing_4 on the rebuilt top, as flat_timing_3), where sign-off of the top alone reads the scan outputs +6.69 ps: the scan outputs carry the key inputs' 500 ps budget while the tile keeps its own, which leaves the top's wires from a far tile's scan output little of the cycle (doc/design_review.rst). The tile's hold at FF is met by 0.83 ps, and flat timing reads +0.9 ps inside the tiles.
 - The late top ECO has not run on the design, since it needs the top's signed-off database.
-- One `make signoff` from a clean checkout has not run whole. Its serial path is the tile (about 1 h 10 min; 2 h 42 min on the machine of tile_build_10, where tile_build_9 took 1 h 10 min), the top's build with two passes of its repair stage (about 4 h 45 min on 10 threads by the stage times of top_cts_8, top_grt_6, top_drt_6 and top_eco_3), and the top's sign-off (40 min), about 6 h 40 min in all, over the 6 hours it should take. `make signoff` now writes each step's wall time to build/signoff/wall_times.txt.
+- One `make signoff` from a clean checkout has not run whole. Its serial path is the tile (about 1 h 10 min; 2 h 42 min on the machine of tile_build_10, where tile_build_9 took 1 h 10 min), the top's build with two passes of its repair stage (about 4 h 45 min on 10 threads by the stage times of top_cts_8, top_grt_6, top_drt_6 and top_eco_3), and the top's sign-off (40 min), about 6 h 40 min in all, over the 6 hours it should take. On this session's machine the top's detailed route took 2 h 20 min and the first repair pass 1 h 59 min on 14 threads, so the serial path there is longer still. `make signoff` now writes each step's wall time to build/signoff/wall_times.txt.
 
 ## Tools
 
@@ -96,6 +98,7 @@ The project builds from its own checkout with the installed tools, which are req
 | `make model` | the functional and cycle models, checked against their bars |
 | `make tile-abstract`, `make top-cts` | the tile to GDS, its repair on the routed database (`tile-eco-first`, and `tile-eco`, whose second pass runs only when the first leaves a miss) and its views; the top through its clock tree; each stage runs again only when the content of its inputs changes |
 | `make top-eco` | the top to GDS, then its repair on the routed database: the tile's obstruction band, the routed tile's cell, repair and routing again, fill and GDS |
+| `make top-grt-targets` | the port-register targets on the top's global-route estimate, and its clock nets' capacitance against the extraction of the same routed top |
 | `make top-congestion` | the top's global-route congestion map (PNG and figures) from OpenROAD's heat map |
 | `make four-state scan-shift targets flat-timing` | the own checks |
 | `make late-kit`, `make late-kit-case` | the late kit's run-time copy in build/late_kit, and the script's bad-input case |
