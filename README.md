@@ -12,7 +12,7 @@ This is not release 1.0: the top is not signed off. The figures below are those 
 
 - Tile: SIGNOFF PASS, rebuilt from an empty build folder at this commit's flow (tile_build_10) and signed off (signoff_tile_12): 28 checks pass, setup +21.38 ps at SS, hold +0.83 ps at FF, clock slew 58.47 ps at TT, IR drop 0.604%, 49.98 mW. Every figure repeats tile_build_9 and signoff_tile_11.
 - Top: SIGNOFF OPEN. Its last whole run (signoff_top_16, on the repaired fourth build top_eco_3) passes 27 checks and misses only data slew on 3 pins at SS, 357.7 ps against 320 ps (signoff/pending); with the shift constraints of this commit its shift setup is +964.4 ps (signoff_top_17). The top rebuilt from an empty build folder on the flow of this commit repeats that build through the first pass of its repair stage: the same 288 edits and, on the stage's own extraction, setup -4.24 ps, hold +4.98 ps and the same 3 slew pins up to 357.67 ps (top_drt_8, top_eco_4). The stage's second pass, with a 10% slew margin, was still routing at this commit, and sign-off has not run on the rebuilt top.
-- Own checks: the scan flush passes on the fourth build and the tile (scan_shift_top_4, scan_shift_tile_3), the four-state check at this commit (four_state_5); targets fail on the rebuilt top after the first repair pass at 34.1 and 36.6 ps against 30 ps for the port registers across the levels (targets_7, the figures of targets_4), while the global-route estimate that the route stage repaired on reads 26.6 and 24.0 ps (top_grt_targets_1): the clock nets' extracted capacitance is 0.70 of the flow's estimate on the register tree and 0.81 on the tile feeds; flat timing fails at scan_out[1], -34.3 ps in func at SS, and passes at FF and in shift on the rebuilt top (flat_timing_4, the func figures of flat_timing_3).
+- Own checks: the scan flush passes on the rebuilt top after the first repair pass and on the tile (scan_shift_top_5, scan_shift_tile_3), the four-state check at this commit (four_state_5); targets fail on the rebuilt top after the first repair pass at 34.1 and 36.6 ps against 30 ps for the port registers across the levels (targets_7, the figures of targets_4), while the global-route estimate that the route stage repaired on reads 26.6 and 24.0 ps (top_grt_targets_1): the clock nets' extracted capacitance is 0.70 of the flow's estimate on the register tree and 0.81 on the tile feeds; flat timing fails at scan_out[1], -34.3 ps in func at SS, and passes at FF and in shift on the rebuilt top (flat_timing_4, the func figures of flat_timing_3).
 - Late kit's ECO: the tile's signs off (signoff_tile_eco_4); the top's has not run on the design.
 - One `make signoff` from a clean checkout has not run whole, and its serial path (about 6 h 40 min by the stage times in runs/runs.csv) exceeds the 6 hours it should take.
 
@@ -31,7 +31,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. "Sign
 | core clock `clk`, tile | 1.0 GHz | setup WNS +21.38 ps at SS, hold +0.83 ps at FF | yes | signoff_tile_12, signoff_tile_11 |
 | core clock `clk`, top | 1.0 GHz | setup WNS +10.40 ps at SS, output setup +6.69 ps at scan_out[3], hold +5.86 ps at FF | yes | signoff_top_16 |
 | register-port clock `reg_clk` | 250 MHz, asynchronous | timed at 4.0 ns in func; within the top's setup and hold figures above | yes | signoff_top_16 |
-| scan shift | 100 MHz | tile: setup +2.456 ns at SS; top: setup +964.4 ps at SS with the shift constraints of this commit (-479.6 ps under the former 1 ns bound between the clocks, signoff_top_16); scan flush of the routed top: SCAN PASS, 24 chains, 43,210 bits compared | yes | signoff_tile_12, signoff_top_17 (partial), scan_shift_top_4 |
+| scan shift | 100 MHz | tile: setup +2.456 ns at SS; top: setup +964.4 ps at SS with the shift constraints of this commit (-479.6 ps under the former 1 ns bound between the clocks, signoff_top_16); scan flush of the routed top: SCAN PASS, 24 chains, 43,210 bits compared, on the fourth build and on the rebuilt top | yes | signoff_tile_12, signoff_top_17 (partial), scan_shift_top_4, scan_shift_top_5 |
 | key input and result output delay | 400 ps and 500 ps | in the top's sign-off slack; worst output scan_out[3] +6.69 ps | yes | signoff_top_16 |
 | register-port delay, each way | 1.8 ns | in the top's sign-off slack | yes | signoff_top_16 |
 | throughput | at most 2.0 cycles per lookup | 1.651 | yes | bench `+test=workload` in every sign-off run and `make ci` |
@@ -63,7 +63,7 @@ Closed:
 - the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs); coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile; the mutant check catches 27 of 30 and 17 of 20 at the top (mutants_top_2) and 30 of 30 and 20 of 20 in the tile; the six top survivors are listed in doc/design_review.rst with the reason each cannot be seen at the top's ports;
 - the tile, signed off, rebuilt from an empty build folder by one make target with the same figures each time (tile_build_9, tile_build_10; signoff_tile_11, signoff_tile_12); its hand-off views, each SDC read back alone (handoff_tile_3), and its scan flush (scan_shift_tile_3: 4 chains, 3,990 flops, 4,138 bits compared);
 - the top's fourth build, routed and repaired (top_eco_3): every sign-off check passes on it except data slew on 3 pins (signoff_top_16), with the shift constraints of this commit (signoff_top_17); its hand-off views (handoff_top_2) and scan flush (scan_shift_top_4); the four-state reset check passes at this commit (four_state_5);
-- the top rebuilt from an empty build folder on the flow of this commit, through the first pass of its repair stage, with the fourth build's edits and figures at every stage (top_place_11, top_cts_9, top_grt_7, top_drt_8, top_eco_4); flat timing of both levels passes in shift on it (flat_timing_4);
+- the top rebuilt from an empty build folder on the flow of this commit, through the first pass of its repair stage, with the fourth build's edits and figures at every stage (top_place_11, top_cts_9, top_grt_7, top_drt_8, top_eco_4); its scan flush (scan_shift_top_5) and flat timing of both levels in shift (flat_timing_4) pass on it;
 - the cause of the port registers' routed miss, measured on that build: the flow's clock-net capacitance estimate against the extraction (top_grt_targets_1, targets_6);
 - the late kit's run-time copy (`make late-kit`), its measured cost on the frozen design (runs/late_kit_margin.rst), and the late ECO of the tile, signed off (signoff_tile_eco_4) with its own checks passing and each seen to fail on a bad input (late_eco_checks_2);
 - the own checks (four-state reset simulation, scan flush, channel track loads, floorplan and placement checks, targets, flat timing, the repair stage's reading of its report, the late ECO's checks), each seen to fail on a bad input in tests/cases/;
