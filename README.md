@@ -11,7 +11,7 @@ The picture is the routed tile after its repair stage (tile_build_10), drawn fro
 This is not release 1.0: the top is not signed off. The figures below are those of the commit named in the last line of this section, each with the run that gave it (runs/runs.csv, which gives each run's commit).
 
 - Tile: SIGNOFF PASS, rebuilt from an empty build folder at this commit's flow (tile_build_10) and signed off (signoff_tile_12): 28 checks pass, setup +21.38 ps at SS, hold +0.83 ps at FF, clock slew 58.47 ps at TT, IR drop 0.604%, 49.98 mW. Every figure repeats tile_build_9 and signoff_tile_11.
-- Top: SIGNOFF OPEN. Its last whole run (signoff_top_16, on the repaired fourth build top_eco_3) passes 27 checks and misses only data slew on 3 pins at SS, 357.7 ps against 320 ps (signoff/pending); with the shift constraints of this commit its shift setup is +964.4 ps (signoff_top_17). The top rebuilt from an empty build folder on the flow of this commit repeats that build through the first pass of its repair stage: the same 288 edits and, on the stage's own extraction, setup -4.24 ps, hold +4.98 ps and the same 3 slew pins up to 357.67 ps (top_drt_8, top_eco_4). The stage's second pass, with a 10% slew margin, buffered 59 nets, routed every net again to 0 violations and leaves no slew or capacitance violator on its own extraction, the extraction that read the 3 pins before (top_eco_4); sign-off has not yet read it, so the top stays SIGNOFF OPEN.
+- Top: SIGNOFF OPEN. Its last whole run (signoff_top_16, on the repaired fourth build top_eco_3) passes 27 checks and misses only data slew on 3 pins at SS, 357.7 ps against 320 ps (signoff/pending); with the shift constraints of this commit its shift setup is +964.4 ps (signoff_top_17). The top rebuilt from an empty build folder on the flow of this commit repeats that build through the first pass of its repair stage: the same 288 edits and, on the stage's own extraction, setup -4.24 ps, hold +4.98 ps and the same 3 slew pins up to 357.67 ps (top_drt_8, top_eco_4). The stage's second pass, with a 10% slew margin, buffered 59 nets, routed every net again to 0 violations and leaves no slew or capacitance violator (top_eco_4). Sign-off's slack and electrical checks on it (signoff_top_18, partial) find no slew violator, so the slew row left signoff/pending, and every timing item passes: func setup +2.07 ps at SS, hold +5.10 ps at FF, shift setup +964.4 ps. The whole sign-off run has not been made on this database, so the top is not signed off.
 - Own checks: the scan flush passes on the rebuilt top after the first repair pass and on the tile (scan_shift_top_5, scan_shift_tile_3), the four-state check at this commit (four_state_5); targets fail on the rebuilt top after the first repair pass at 34.1 and 36.6 ps against 30 ps for the port registers across the levels (targets_7, the figures of targets_4), while the global-route estimate that the route stage repaired on reads 26.6 and 24.0 ps (top_grt_targets_1): the clock nets' extracted capacitance is 0.70 of the flow's estimate on the register tree and 0.81 on the tile feeds; flat timing fails at scan_out[1], -34.3 ps in func at SS, and passes at FF and in shift on the rebuilt top (flat_timing_4, the func figures of flat_timing_3).
 - Late kit's ECO: the tile's signs off (signoff_tile_eco_4); the top's has not run on the design.
 - One `make signoff` from a clean checkout has not run whole, and its serial path (about 6 h 40 min by the stage times in runs/runs.csv) exceeds the 6 hours it should take.
@@ -43,7 +43,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. "Sign
 | outline | 2.5 to 1, northeast notch a third by a half | 695.25 x 278.10 um, 2.500 to 1, notch 231.75 x 139.05 um | yes | doc/outline.rst, targets_4 |
 | channel track load (design review R5) | at most 60% | west 54.7%, north 54.8%, east strip 57.2% by track count; global-route map means 48.7%, 42.2% and 49.2% | yes | `make top-channels` on top_place_4; top_grt_map_1 |
 | clock slew | 60 ps at TT | tile 58.47 ps; top 32.5 ps | yes | signoff_tile_12, signoff_top_16 |
-| data slew | 320 ps at SS | tile: no violator; top: 3 pins over, worst 357.7 ps (signoff/pending) | no | signoff_tile_12, signoff_top_16 |
+| data slew | 320 ps at SS | tile: no violator; top: no violator after the repair stage's second pass (3 pins up to 357.7 ps after the first, signoff_top_16) | yes (top: partial run) | signoff_tile_12, signoff_top_18 (partial) |
 | tile clock insertion | (own figure) | 336.7 ps at WC to the mean of 3,990 registers | | tile_abstract_9, tile_build_10 |
 | port registers across the levels | (own figure, within 30 ps of their common mean) | latest build after the first repair pass: lanes 34.1 ps, responses 36.6 ps at WC (30.7 and 35.4 ps at BC), the figures of the fourth build (targets_4); before the repair stage 35.8 and 38.9 ps (targets_6); on the global-route estimate 26.6 and 24.0 ps, at the tree stage 28.6 and 29.6 ps | no (routed) | targets_7, targets_6, top_grt_targets_1, targets_5 |
 | flat timing of both levels | (own check) | func setup: top to tiles +281.3 ps, tiles to top -34.3 ps at scan_out[1] from u_tile_0, inside the tiles +21.6 ps, inside the top +10.4 ps; hold +0.9 ps inside the tiles at FF; shift setup +964.4 ps at SS and +983.0 ps at FF, shift hold +9.5 ps and +0.9 ps | no | flat_timing_4 |
@@ -71,7 +71,7 @@ Closed:
 
 Open:
 
-- The top is not signed off. Its last whole run (signoff_top_16) is SIGNOFF OPEN on data slew: 3 pins at SS up to 357.7 ps against 320 ps, three nets that the repair stage's route of every net moved over the limit (signoff/pending, runs/top_eco_3.rst). The stage's second pass with a 10% slew margin, written for this, reached 0 routing violations once and was lost with the build folder before it was measured; on the rebuilt top it leaves no slew violator on its own extraction (top_eco_4), and sign-off has not yet run on that database.
+- The top is not signed off. Its last whole run (signoff_top_16) is SIGNOFF OPEN on data slew: 3 pins at SS up to 357.7 ps against 320 ps, three nets that the repair stage's route of every net moved over the limit (signoff/pending, runs/top_eco_3.rst). The stage's second pass with a 10% slew margin, written for this, reached 0 routing violations once and was lost with the build folder before it was measured; on the rebuilt top it leaves no slew violator, on its own extraction (top_eco_4) and in sign-off's electrical check (signoff_top_18, partial); the whole sign-off run on that database has not been made.
 - The top was rebuilt from an empty build folder on the tile of tile_build_10: placement (top_place_11) and tree stage (top_cts_9) repeat top_cts_7's figures exactly, its global route repeats top_grt_6 (top_grt_7), and its detailed route, restarted from the saved global-route database, repeats top_drt_6's violation counts to 0 (top_drt_8, 2 h 20 min on this machine against 1 h 13 min on an earlier one). The first pass of its repair stage (top_eco_4, 1 h 59 min on 14 threads, peak 37.0 GB) makes the same 288 edits as top_eco_3 and reads the same figures on its own extraction, so signoff_top_16's verdict stands for this build but has not been run on it. The second pass was routing when this commit was made.
 - The port registers of the two levels are 34.1 ps (lanes) and 36.6 ps (responses) from their common mean at WC against 30 ps on the routed and repaired top (targets_4, targets_7). The cause is measured (top_grt_targets_1, targets_6; doc/design_review.rst): on the global-route estimate under the flow's layer RC they read 26.6 and 24.0 ps, and the extraction of the same routed database puts the top's register mean 48.0 ps earlier (590.7 ps against 638.7 ps) but the pins of tiles 0 to 2 only 19.0 ps earlier, since the clock nets' extracted capacitance is 0.70 of the estimate on the register tree and 0.81 on the trunks to the tiles. The tree stage's own estimate sits between the two (register mean 608.1 ps). The fix, a clock-net RC fitted on the extraction for each kind of clock net and used by the tree stage to place the tile pins, needs the top rebuilt from its tree stage and has not been made.
 - Flat timing fails at scan_out[1], tiles to top -34.3 ps in func (flat_timing_4 on the rebuilt top, as flat_timing_3), where sign-off of the top alone reads the scan outputs +6.69 ps: the scan outputs carry the key inputs' 500 ps budget while the tile keeps its own, which leaves the top's wires from a far tile's scan output little of the cycle (doc/design_review.rst). The tile's hold at FF is met by 0.83 ps, and flat timing reads +0.9 ps inside the tiles.
