@@ -144,7 +144,15 @@ $(eval $(call top_stage,place,floorplan,$(TOP_PLACE_FILES) $(TOP_TILE_IDEAL_LIBS
 # -136.3 ps to -47.5 ps in 300 rounds and about 50 minutes without ending
 # (runs/top_route_1.rst), and the tree stage's took 1 h 32 min.
 $(eval $(call top_stage,cts,place,$(TOP_CTS_FILES) $(TOP_TILE_LIBS),do-cts TNS_END_PERCENT=5,4_cts.odb))
-$(eval $(call top_stage,route,cts,$(TOP_ROUTE_FILES) $(TOP_TILE_LIBS),do-route TNS_END_PERCENT=5,5_route.odb))
+# The route stage's repair over-fixes slew and capacitance and keeps setup
+# slack in hand, as the tile's stages do (flow/lpm_tile/config.mk). With no
+# margin, the global-route estimate read setup +1.22 ps and no slew
+# violator, and the routed top's extraction then read 54 slew nets and a
+# setup miss (top_grt_7, top_eco_4), which cost the repair stage two passes
+# of 2 h each. The three nets that the first repair pass's route moved went
+# up by about 12% (top_eco_3), hence 20% of slew margin.
+TOP_ROUTE_MARGINS = SLEW_MARGIN=20 CAP_MARGIN=10 SETUP_SLACK_MARGIN=10
+$(eval $(call top_stage,route,cts,$(TOP_ROUTE_FILES) $(TOP_TILE_LIBS),do-route TNS_END_PERCENT=5 $(TOP_ROUTE_MARGINS),5_route.odb))
 $(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/final.mk flow/lpm_top/final_report_pre.tcl flow/lpm_top/final_report_rc.tcl $(TILE_VIEWS)/lpm_tile.gds,DESIGN_CONFIG=flow/lpm_top/final.mk do-finish do-gds,6_final.gds))
 
 # Repair of the routed top on its extracted parasitics (eco variant), by the
@@ -154,7 +162,10 @@ $(eval $(call top_stage,final,route,$(TOP_CONFIG) $(TOP_TILE_LIBS) flow/lpm_top/
 # built on the signed-off tile's views, so its tile cell and obstructions
 # are already those that sign-off compares (signoff_top_9). A second pass
 # on the first pass's own extraction runs when the first leaves a miss
-# (flow/lpm_tile/eco_left.awk), as in the tile's stage. Sign-off, flat
+# (flow/lpm_tile/eco_left.awk), as in the tile's stage. Where the routed
+# top's own extraction shows no miss, the first pass keeps the database as
+# it is (ECO_SKIP_CLEAN), as the tile's does: each pass routes every net
+# again, about 2 h at the top (top_eco_4). Sign-off, flat
 # timing and the targets read the top from the eco variant.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lpm_top/eco
 TOP_ECO_FILES = $(TOP_CONFIG) flow/lpm_top/final.mk flow/lpm_top/eco_repair.tcl flow/lpm_tile/eco_left.awk flow/common/eco_repair.tcl flow/common/flop_vt.tcl flow/common/clock_resize.tcl flow/lpm_top/global_route.tcl \
@@ -169,7 +180,7 @@ top-eco: top-final
 	else \
 		rm -f $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb && mkdir -p $(TOP_ECO_RESULTS) && \
 		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=../base COMMON_DIR=$(CURDIR)/flow/common \
-			ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 && \
+			ECO_SDC=$(CURDIR)/constraints/lpm_top_func.sdc ECO_ROUTE_TCL=$(CURDIR)/flow/lpm_top/global_route.tcl ECO_REPAIR_TNS=5 ECO_SKIP_CLEAN=1 && \
 		left=$$(awk -f flow/lpm_tile/eco_left.awk $(TOP_WORK)/logs/asap7/lpm_top/eco/6_eco.log) && \
 		echo "top-eco: first pass leaves $$left" && \
 		if [ "$$left" != "no miss" ]; then \
