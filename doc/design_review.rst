@@ -461,6 +461,22 @@ tile pins, so that the offset that the tree builds is the one that the
 extraction reads. It needs the
 top rebuilt from its tree stage and has not been made.
 
+The repair stage after the top's route is the longest part of a rebuild:
+each of its two passes routes every net again, about 2 h on 14 threads
+(top_eco_4), because the top's route stage repaired to the global-route
+estimate with no margin. That estimate read setup +1.22 ps and no slew
+violator (top_grt_7), while the routed top's extraction read 54 slew nets
+and a setup miss. The tile's stages have kept margins since its first
+routed build (flow/lpm_tile/config.mk), and its repair stage finds no miss
+and keeps its database. The top's route stage now repairs with 20% slew,
+10% capacitance and 10 ps setup margin, and the repair stage keeps a
+routed top whose own extraction shows no miss (``ECO_SKIP_CLEAN``). On the
+same tree (top_cts_10) the global route then buffers 308 nets where it
+buffered 70, swaps 330 cells to a faster Vt, and ends at +8.61 ps on the
+estimate, in 35 min 42 s against 19 min 17 s (top_grt_8). Whether the
+routed extraction is then clean has not been read: the detailed route of
+that build had not ended when this was written.
+
 The shift mode's constraints held every path between ``clk`` and ``reg_clk``
 to the functional crossings' 1 ns bound, which counts from the launching
 clock's edge at its source, while ``scan_en``'s 400 ps budget counts from
