@@ -11,7 +11,7 @@ The picture is the routed tile after its repair stage (tile_build_10), drawn fro
 This is not release 1.0: the top is not signed off. The figures below are those of the commit named in the last line of this section, each with the run that gave it (runs/runs.csv, which gives each run's commit).
 
 - Tile: SIGNOFF PASS, rebuilt from an empty build folder at this commit's flow on a new machine (tile_build_11, 2 h 33 min) and signed off again (signoff_tile_13, 25 min 43 s): 28 checks pass, setup +21.38 ps at SS, hold +0.83 ps at FF, IR drop 0.60%, 49.98 mW. Every figure repeats tile_build_9, tile_build_10, signoff_tile_11 and signoff_tile_12 (clock slew 58.47 ps at TT in signoff_tile_12).
-- Top: SIGNOFF OPEN. Its last whole run (signoff_top_16, on the repaired fourth build top_eco_3) passes 27 checks and misses only data slew on 3 pins at SS, 357.7 ps against 320 ps (signoff/pending); with the shift constraints of this commit its shift setup is +964.4 ps (signoff_top_17). The top rebuilt from an empty build folder on the flow of this commit repeats that build through the first pass of its repair stage: the same 288 edits and, on the stage's own extraction, setup -4.24 ps, hold +4.98 ps and the same 3 slew pins up to 357.67 ps (top_drt_8, top_eco_4). The stage's second pass, with a 10% slew margin, buffered 59 nets, routed every net again to 0 violations and leaves no slew or capacitance violator (top_eco_4). Sign-off's slack, electrical and clocks checks on it (signoff_top_18, partial) pass but for the stale pending row: no slew violator, so the slew row left signoff/pending, and every timing item passes: func setup +2.07 ps at SS, hold +5.10 ps at FF, shift setup +964.4 ps. The whole sign-off run has not been made on this database, so the top is not signed off. That build was lost with the machine between sessions. The top is being built again on the tile of tile_build_11 with margins in its route stage's repair (20% slew, 10% capacitance, 10 ps setup), so that the routed top needs no repair pass: its placement and tree stage repeat top_cts_9 (top_cts_10), its global route ends with no overflow and +8.61 ps of setup on the estimate (top_grt_8), and its detailed route was running when this commit was made.
+- Top: SIGNOFF OPEN. Its last whole run (signoff_top_16, on the repaired fourth build top_eco_3) passes 27 checks and misses only data slew on 3 pins at SS, 357.7 ps against 320 ps (signoff/pending); with the shift constraints of this commit its shift setup is +964.4 ps (signoff_top_17). The top rebuilt from an empty build folder on the flow of this commit repeats that build through the first pass of its repair stage: the same 288 edits and, on the stage's own extraction, setup -4.24 ps, hold +4.98 ps and the same 3 slew pins up to 357.67 ps (top_drt_8, top_eco_4). The stage's second pass, with a 10% slew margin, buffered 59 nets, routed every net again to 0 violations and leaves no slew or capacitance violator (top_eco_4). Sign-off's slack, electrical and clocks checks on it (signoff_top_18, partial) pass but for the stale pending row: no slew violator, so the slew row left signoff/pending, and every timing item passes: func setup +2.07 ps at SS, hold +5.10 ps at FF, shift setup +964.4 ps. The whole sign-off run has not been made on this database, so the top is not signed off. That build was lost with the machine between sessions. The top is being built again on the tile of tile_build_11 with margins in its route stage's repair (20% slew, 10% capacitance, 10 ps setup), so that the routed top needs no repair pass: its placement and tree stage repeat top_cts_9 (top_cts_10), its global route ends with no overflow and +8.61 ps of setup on the estimate (top_grt_8), and its detailed route was running when this commit was made, with 28,937 violations after its first iteration against 28,413 on the unmargined route (top_drt_9).
 - Own checks: the scan flush passes on the rebuilt top after the first repair pass and on the tile (scan_shift_top_5, scan_shift_tile_3), the four-state check at this commit (four_state_5); targets fail on the rebuilt top after the first repair pass at 34.1 and 36.6 ps against 30 ps for the port registers across the levels (targets_7, the figures of targets_4), while the global-route estimate that the route stage repaired on reads 26.6 and 24.0 ps (top_grt_targets_1): the clock nets' extracted capacitance is 0.70 of the flow's estimate on the register tree and 0.81 on the tile feeds; flat timing fails at scan_out[1], -34.3 ps in func at SS, and passes at FF and in shift on the rebuilt top (flat_timing_4, the func figures of flat_timing_3).
 - Late kit's ECO: the tile's signs off (signoff_tile_eco_4); the top's has not run on the design.
 - One `make signoff` from a clean checkout has not run whole. By the stage times of tile_build_11, top_cts_10, top_grt_8, top_drt_8, top_final_6, top_eco_4 and signoff_top_16 its serial path is about 11 h 20 min with the repair stage's two passes; without them, as the route-stage margins are meant to allow, about 7 h 40 min, still over the 6 hours it should take. Neither figure is measured as one run.
