@@ -473,9 +473,15 @@ and keeps its database. The top's route stage now repairs with 20% slew,
 routed top whose own extraction shows no miss (``ECO_SKIP_CLEAN``). On the
 same tree (top_cts_10) the global route then buffers 308 nets where it
 buffered 70, swaps 330 cells to a faster Vt, and ends at +8.61 ps on the
-estimate, in 35 min 42 s against 19 min 17 s (top_grt_8). Whether the
-routed extraction is then clean has not been read: the detailed route of
-that build had not ended when this was written.
+estimate, in 35 min 42 s against 19 min 17 s (top_grt_8). Its detailed
+route reached 0 violations in six iterations and 1 h 58 min (top_drt_9).
+Its own extraction is not clean (top_eco_5): the slew misses fall from 54
+nets to 4 pins (up to 380.6 ps), every internal setup path meets (worst
++2.12 ps), but the scan output scan_out[3] misses by 24.05 ps, from
+``u_tile_0``'s scan output through three repeaters to the south edge
+against its 500 ps budget, and one scan input misses hold by 4.02 ps at
+FF. The margins therefore do not yet take the repair pass off the serial
+path. The scan outputs' budget weakness above is what remains of setup.
 
 The shift mode's constraints held every path between ``clk`` and ``reg_clk``
 to the functional crossings' 1 ns bound, which counts from the launching

@@ -11,7 +11,7 @@ The picture is the routed tile after its repair stage (tile_build_10), drawn fro
 This is not release 1.0: the top is not signed off. The figures below are those of the commit named in the last line of this section, each with the run that gave it (runs/runs.csv, which gives each run's commit).
 
 - Tile: SIGNOFF PASS, rebuilt from an empty build folder at this commit's flow on a new machine (tile_build_11, 2 h 33 min) and signed off again (signoff_tile_13, 25 min 43 s): 28 checks pass, setup +21.38 ps at SS, hold +0.83 ps at FF, IR drop 0.60%, 49.98 mW. Every figure repeats tile_build_9, tile_build_10, signoff_tile_11 and signoff_tile_12 (clock slew 58.47 ps at TT in signoff_tile_12).
-- Top: SIGNOFF OPEN. Its last whole run (signoff_top_16, on the repaired fourth build top_eco_3) passes 27 checks and misses only data slew on 3 pins at SS, 357.7 ps against 320 ps (signoff/pending); with the shift constraints of this commit its shift setup is +964.4 ps (signoff_top_17). The top rebuilt from an empty build folder on the flow of this commit repeats that build through the first pass of its repair stage: the same 288 edits and, on the stage's own extraction, setup -4.24 ps, hold +4.98 ps and the same 3 slew pins up to 357.67 ps (top_drt_8, top_eco_4). The stage's second pass, with a 10% slew margin, buffered 59 nets, routed every net again to 0 violations and leaves no slew or capacitance violator (top_eco_4). Sign-off's slack, electrical and clocks checks on it (signoff_top_18, partial) pass but for the stale pending row: no slew violator, so the slew row left signoff/pending, and every timing item passes: func setup +2.07 ps at SS, hold +5.10 ps at FF, shift setup +964.4 ps. The whole sign-off run has not been made on this database, so the top is not signed off. That build was lost with the machine between sessions. The top is being built again on the tile of tile_build_11 with margins in its route stage's repair (20% slew, 10% capacitance, 10 ps setup), so that the routed top needs no repair pass: its placement and tree stage repeat top_cts_9 (top_cts_10), its global route ends with no overflow and +8.61 ps of setup on the estimate (top_grt_8), and its detailed route reaches 0 violations in six iterations and 1 h 58 min (top_drt_9; nine iterations and 2 h 20 min on the unmargined route, top_drt_8). Its final stage and the repair stage's reading of its extraction were running when this commit was made.
+- Top: SIGNOFF OPEN. Its last whole run (signoff_top_16, on the repaired fourth build top_eco_3) passes 27 checks and misses only data slew on 3 pins at SS, 357.7 ps against 320 ps (signoff/pending); with the shift constraints of this commit its shift setup is +964.4 ps (signoff_top_17). The top rebuilt from an empty build folder on the flow of this commit repeats that build through the first pass of its repair stage: the same 288 edits and, on the stage's own extraction, setup -4.24 ps, hold +4.98 ps and the same 3 slew pins up to 357.67 ps (top_drt_8, top_eco_4). The stage's second pass, with a 10% slew margin, buffered 59 nets, routed every net again to 0 violations and leaves no slew or capacitance violator (top_eco_4). Sign-off's slack, electrical and clocks checks on it (signoff_top_18, partial) pass but for the stale pending row: no slew violator, so the slew row left signoff/pending, and every timing item passes: func setup +2.07 ps at SS, hold +5.10 ps at FF, shift setup +964.4 ps. The whole sign-off run has not been made on this database, so the top is not signed off. That build was lost with the machine between sessions. The top is being built again on the tile of tile_build_11 with margins in its route stage's repair (20% slew, 10% capacitance, 10 ps setup), so that the routed top needs no repair pass: its placement and tree stage repeat top_cts_9 (top_cts_10), its global route ends with no overflow and +8.61 ps of setup on the estimate (top_grt_8), and its detailed route reaches 0 violations in six iterations and 1 h 58 min (top_drt_9; nine iterations and 2 h 20 min on the unmargined route, top_drt_8). On its own extraction under the flow's constraints (top_eco_5), the margins leave 4 slew pins over the limit (up to 380.6 ps) where the unmargined build left 54 nets, every internal setup path met (worst +2.12 ps), but the scan output scan_out[3] at -24.05 ps against its 500 ps budget and hold at -8.17 ps (-4.02 ps at FF on one scan input), so the repair stage still has work; its pass was stopped unfinished at the end of the session.
 - Own checks: the scan flush passes on the rebuilt top after the first repair pass and on the tile (scan_shift_top_5, scan_shift_tile_3), the four-state check at this commit (four_state_5); targets fail on the rebuilt top after the first repair pass at 34.1 and 36.6 ps against 30 ps for the port registers across the levels (targets_7, the figures of targets_4), while the global-route estimate that the route stage repaired on reads 26.6 and 24.0 ps (top_grt_targets_1): the clock nets' extracted capacitance is 0.70 of the flow's estimate on the register tree and 0.81 on the tile feeds; flat timing fails at scan_out[1], -34.3 ps in func at SS, and passes at FF and in shift on the rebuilt top (flat_timing_4, the func figures of flat_timing_3).
 - Late kit's ECO: the tile's signs off (signoff_tile_eco_4); the top's has not run on the design.
 - One `make signoff` from a clean checkout has not run whole. By the stage times of tile_build_11, top_cts_10, top_grt_8, top_drt_8, top_final_6, top_eco_4 and signoff_top_16 its serial path is about 11 h 20 min with the repair stage's two passes; without them, as the route-stage margins are meant to allow, about 7 h 40 min, still over the 6 hours it should take. Neither figure is measured as one run.
@@ -76,7 +76,7 @@ Open:
 - The port registers of the two levels are 34.1 ps (lanes) and 36.6 ps (responses) from their common mean at WC against 30 ps on the routed and repaired top (targets_4, targets_7). The cause is measured (top_grt_targets_1, targets_6; doc/design_review.rst): on the global-route estimate under the flow's layer RC they read 26.6 and 24.0 ps, and the extraction of the same routed database puts the top's register mean 48.0 ps earlier (590.7 ps against 638.7 ps) but the pins of tiles 0 to 2 only 19.0 ps earlier, since the clock nets' extracted capacitance is 0.70 of the estimate on the register tree and 0.81 on the trunks to the tiles. The tree stage's own estimate sits between the two (register mean 608.1 ps). The fix, a clock-net RC fitted on the extraction for each kind of clock net and used by the tree stage to place the tile pins, needs the top rebuilt from its tree stage and has not been made.
 - Flat timing fails at scan_out[1], tiles to top -34.3 ps in func (flat_timing_4 on the rebuilt top, as flat_timing_3), where sign-off of the top alone reads the scan outputs +6.69 ps: the scan outputs carry the key inputs' 500 ps budget while the tile keeps its own, which leaves the top's wires from a far tile's scan output little of the cycle (doc/design_review.rst). The tile's hold at FF is met by 0.83 ps, and flat timing reads +0.9 ps inside the tiles.
 - The late top ECO has not run on the design, since it needs the top's signed-off database.
-- The top's build on the route-stage margins (top_cts_10, top_grt_8, top_drt_9) is routed to 0 violations; whether its routed extraction is clean, so that the repair stage keeps it, had not been read when this commit was made.
+- The top's build on the route-stage margins (top_cts_10, top_grt_8, top_drt_9) is routed to 0 violations, but its extraction is not clean (top_eco_5): 4 slew pins, scan_out[3] at -24.05 ps and hold at -8.17 ps, so the repair stage still runs a pass of about 2 h, which was not finished. The scan output misses at the route, as the design review's budget note foresaw; its repair has so far come from the repair stage's Vt swaps.
 - One `make signoff` from a clean checkout has not run whole. Its serial path is the tile (about 1 h 10 min; 2 h 42 min on the machine of tile_build_10, where tile_build_9 took 1 h 10 min), the top's build with two passes of its repair stage (about 4 h 45 min on 10 threads by the stage times of top_cts_8, top_grt_6, top_drt_6 and top_eco_3), and the top's sign-off (40 min), about 6 h 40 min in all, over the 6 hours it should take. On this session's machine the top's detailed route took 2 h 20 min and the first repair pass 1 h 59 min on 14 threads, so the serial path there is longer still. `make signoff` now writes each step's wall time to build/signoff/wall_times.txt.
 
 ## Tools
