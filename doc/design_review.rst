@@ -203,7 +203,12 @@ after the RTL was written.
        rewriting the index.
      - ``+test=drain`` holds ``res_ready`` low with lookups waiting, removes
        the route, checks that ``DRAIN`` is not acknowledged until the
-       lookups have read their next hop, then reuses the index.
+       lookups have read their next hop, then reuses the index. It then
+       issues ``DRAIN`` while keys keep coming and ``res_ready`` is high in
+       25% of cycles, and checks that the acknowledge comes within 157
+       results of the write: the bench's bound on results that leave while
+       one lookup is in flight (125), and 16 more for each crossing between
+       the clocks. Lookups that start after the command are not waited for.
 
 The review also worked through these points and found no fault: the search
 on an example with routes at /8, /16, /24 and /40, six probes on 63 of the
@@ -255,8 +260,10 @@ for each.
    * - ``lpm_ready_picker`` pointer bit 4 inverted in group 1's step picker
      - Only the order in which the group's contexts take their steps
        changes, and the specification sets no order there. The longest
-       wait in the ``backpressure`` run grows from 87 to 98 results, inside
-       the bench's bound of 173. A tighter bound would rest on an
+       wait in the ``backpressure`` run grows from 87 to 98 results
+       (mutants_top_2), inside the bench's bound of 125 (16 keys in the
+       ingress queue, 31 other contexts, 16 results in the result queue and
+       two more lookups for each other context). A tighter bound would rest on an
        arbitration order that the specification does not state.
    * - ``lpm_tile`` configuration capture enable stuck at 1 (tile 1,
        ``config_bank``) or inverted (tile 0, ``config_op``)

@@ -719,7 +719,9 @@ run                       what it checks
                           cycle, in traffic on both ports: handshake outputs change only
                           at their clock's edges, and every result is right and given once
 ``+test=drain``           ``DRAIN`` waits while results are held back, next-hop index
-                          reused after it, ``DRAIN`` with nothing in flight
+                          reused after it, ``DRAIN`` with nothing in flight, and
+                          ``DRAIN`` acknowledged while lookups that started after it
+                          are still in flight
 ========================  ================================================================
 
 The workload run prints the cycles per lookup and the latency run the

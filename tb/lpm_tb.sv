@@ -34,11 +34,11 @@ module lpm_tb;
 
   // Results that may leave while one lookup is in flight, if every
   // arbiter takes its requesters in turn. Ahead of a key at its transfer
-  // are at most 16 keys in the ingress queue, the 47 other contexts and 16
+  // are at most 16 keys in the ingress queue, the 31 other contexts and 16
   // results in the result queue. While it makes its six or seven probes
-  // and its next-hop read, round-robin picking lets each of the 47 other
+  // and its next-hop read, round-robin picking lets each of the 31 other
   // contexts finish at most two more lookups of six probes or more.
-  localparam int OVERTAKE_LIMIT = 16 + 47 + 16 + 2 * 47;
+  localparam int OVERTAKE_LIMIT = 16 + 31 + 16 + 2 * 31;
 
   // Run settings
   string test_name = "workload";
@@ -2499,6 +2499,57 @@ module lpm_tb;
     drain(4000);
     $display("INFO %0d results gave the answer of the table without the route", results_alternate);
     drain_idle_expect("after the reuse");
+    drain_under_traffic(vrf, outer, middle, inner);
+  endtask
+
+  // DRAIN while lookups go on starting. With res_ready at 25%, finished
+  // lookups wait for a result slot, so lookups that started after the core
+  // took the command are in flight all the time. The DRAIN waits only for
+  // lookups whose keys were taken before the core took the command: each
+  // reads its next hop before its result leaves, within OVERTAKE_LIMIT
+  // results of its key's transfer. At most 16 results leave while the
+  // command crosses to clk and 16 more while the acknowledge crosses back
+  // (one result per clk cycle at most, 16 cycles each way).
+  task automatic drain_under_traffic(logic [11:0] vrf, route_t outer, route_t middle, route_t inner);
+    localparam int DRAIN_RESULT_LIMIT = OVERTAKE_LIMIT + 2 * 16;
+    bit drain_done = 1'b0;
+    int results_before;
+    int results_at_ack = 0;
+    int in_flight_at_write;
+    int in_flight_at_ack = 0;
+    ready_percent = 25;
+    for (int i = 0; i < 8; i++)
+      key_push(vrf, drain_key(outer, middle, inner));
+    for (int cycle = 0; cycle < 300; cycle++) begin
+      while (key_queue.size() < 8)
+        key_push(vrf, drain_key(outer, middle, inner));
+      core_step(1);
+    end
+    in_flight_at_write = outstanding_count;
+    results_before = results_done;
+    fork
+      begin
+        command(OP_DRAIN);
+        drain_done = 1'b1;
+        results_at_ack = results_done - results_before;
+        in_flight_at_ack = outstanding_count;
+      end
+      begin
+        while (!drain_done && results_done - results_before <= DRAIN_RESULT_LIMIT) begin
+          while (key_queue.size() < 8)
+            key_push(vrf, drain_key(outer, middle, inner));
+          core_step(1);
+        end
+        checks++;
+        if (!drain_done)
+          report_error($sformatf("DRAIN under traffic not acknowledged after %0d results (limit %0d), %0d lookups in flight at the write",
+                                 results_done - results_before, DRAIN_RESULT_LIMIT, in_flight_at_write));
+      end
+    join
+    $display("INFO DRAIN under traffic acknowledged after %0d results (limit %0d), %0d lookups in flight at the write, %0d at the acknowledge",
+             results_at_ack, DRAIN_RESULT_LIMIT, in_flight_at_write, in_flight_at_ack);
+    ready_percent = 100;
+    drain(4000);
   endtask
 
   // Watchdog
