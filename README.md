@@ -60,7 +60,7 @@ Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. "Sign
 Closed:
 
 - the specification, interface, design review (R1 to R16), outline and integration notes in doc/, and the reference models (`make model`);
-- the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs); coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile; the mutant check catches 27 of 30 and 17 of 20 at the top (mutants_top_2) and 30 of 30 and 20 of 20 in the tile; the six top survivors are listed in doc/design_review.rst with the reason each cannot be seen at the top's ports;
+- the whole RTL, frozen, and the self-checking bench with twelve runs, which pass on the RTL, and the tile's own bench on the tile's ports (`tb/lpm_tile_tb.sv`, four runs); coverage is 99.2% of lines and 98.9% of branches at the top and 100% of both in the tile; the mutant check catches 27 of 30 and 17 of 20 at the top (mutants_top_3, the same six survivors as mutants_top_2) and 30 of 30 and 20 of 20 in the tile; the six top survivors are listed in doc/design_review.rst with the reason each cannot be seen at the top's ports; the drain run also issues `DRAIN` while keys keep coming and checks that it is acknowledged within 157 results of its write, which a drain tracker that waits for later lookups fails (mutant_drain_1, the fault of `lpm_drain` line 55 applied by hand);
 - the tile, signed off, rebuilt from an empty build folder by one make target with the same figures each time (tile_build_9 to tile_build_12; signoff_tile_11 to signoff_tile_15), and its views kept in views/lpm_tile for the top, with a check that a tile build gives them byte for byte (tile_views_1); its hand-off views, each SDC read back alone (handoff_tile_3), and its scan flush (scan_shift_tile_3: 4 chains, 3,990 flops, 4,138 bits compared);
 - the top's fourth build, routed and repaired (top_eco_3): every sign-off check passes on it except data slew on 3 pins (signoff_top_16), with the shift constraints of this commit (signoff_top_17); its hand-off views (handoff_top_2) and scan flush (scan_shift_top_4); the four-state reset check passes at this commit (four_state_5);
 - the top rebuilt from an empty build folder on the route stage without margins (stages of 6b5c263), through the first pass of its repair stage, with the fourth build's edits and figures at every stage (top_place_11, top_cts_9, top_grt_7, top_drt_8, top_eco_4); its scan flush (scan_shift_top_5) and flat timing of both levels in shift (flat_timing_4) pass on it;
